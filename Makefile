@@ -84,11 +84,14 @@ LANE_SYNTH_STAMP := $(STAMPS)/lane-synth-$(LANE_VARIANT)-$(LANE_SYNTH_HASH)
 LANE_FLOORPLAN_STAMP := $(STAMPS)/lane-floorplan-$(LANE_VARIANT)-$(LANE_FLOORPLAN_HASH)
 LANE_PLACE_STAMP := $(STAMPS)/lane-place-$(LANE_VARIANT)-$(LANE_PLACE_HASH)
 LANE_CTS_HASH := $(call content_hash,flow/common/post_cts.tcl,$(LANE_PLACE_HASH))
-LANE_GRT_HASH := $(call content_hash,flow/common/clock_trunks.tcl flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH))
+LANE_GRT_HASH := $(call content_hash,flow/common/clock_trunks.tcl flow/tep_lane/route_prepare.tcl \
+  flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH))
 LANE_CTS_STAMP := $(STAMPS)/lane-cts-$(LANE_VARIANT)-$(LANE_CTS_HASH)
 LANE_GRT_STAMP := $(STAMPS)/lane-grt-$(LANE_VARIANT)-$(LANE_GRT_HASH)
-LANE_ROUTE_STAMP := $(STAMPS)/lane-route-$(LANE_VARIANT)-$(LANE_GRT_HASH)
-LANE_FINAL_STAMP := $(STAMPS)/lane-final-$(LANE_VARIANT)-$(LANE_GRT_HASH)
+LANE_ROUTE_INPUTS := flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl
+LANE_ROUTE_HASH := $(call content_hash,$(LANE_ROUTE_INPUTS),$(LANE_GRT_HASH))
+LANE_ROUTE_STAMP := $(STAMPS)/lane-route-$(LANE_VARIANT)-$(LANE_ROUTE_HASH)
+LANE_FINAL_STAMP := $(STAMPS)/lane-final-$(LANE_VARIANT)-$(LANE_ROUTE_HASH)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-early
 lane-synth: $(LANE_SYNTH_STAMP)
@@ -132,10 +135,13 @@ $(LANE_GRT_STAMP): $(LANE_CTS_STAMP)
 	$(call lane_report,5_1_grt.odb,5_1_grt)
 	touch $@
 
-# Detailed routing and fill, judged by sign-off's routing check
+# Detailed routing and fill, judged by sign-off's routing check. The clock
+# trunks' guides below Metal4 shrink to their pins for this stage alone.
 $(LANE_ROUTE_STAMP): $(LANE_GRT_STAMP)
 	rm -f $(STAMPS)/lane-route-$(LANE_VARIANT)-*
-	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_guides.tcl \
+	  POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_guides_done.tcl do-5_2_route
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, netlist, extraction report and GDS. The top reads the lane's
@@ -268,7 +274,7 @@ SIGNOFF_STEPS := \
   "end-of-life library and its bad inputs:$(SIGNOFF_MAKE) eol eol-cases" \
   "lane to GDS:$(SIGNOFF_MAKE) lane-final" \
   "lane sign-off:$(SIGNOFF_MAKE) lane-signoff" \
-  "top to GDS:$(SIGNOFF_MAKE) top-final" \
+  "top to GDS and its ECO:$(SIGNOFF_MAKE) top-eco" \
   "top sign-off:signoff run signoff/tep_top.toml -j $(SIGNOFF_CORES)" \
   "own checks:$(SIGNOFF_MAKE) checks" \
   "own checks reject their bad inputs:$(SIGNOFF_MAKE) checks-cases" \

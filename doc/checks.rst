@@ -4,17 +4,18 @@ Kostanay-TEP project checks
 The ``signoff`` command judges timing, layout, DRC, LVS, IR drop and the bench at
 each level, but a few of our targets fall outside what it measures: the clock
 trunk rule, the 0.4 ns clock slew, timing and clock skew across the hierarchy,
-TopMetal2, the IR drop of both levels added up, scan shift and unknown outputs
-after reset. Seven short scripts in ``scripts/`` cover them. Each reads real tool
-output, prints one line per item with the measured value and its limit, and ends
-with a verdict line. It exits 1 when an item is over its limit and 2 when it
-cannot run (a missing file, report section or result line, a tool that fails or
-a time-out), so a check that cannot run never passes.
+TopMetal2, antennas behind the pins of the lane and the SRAMs, the IR drop of both
+levels added up, scan shift and unknown outputs after reset. Eight short scripts
+in ``scripts/`` cover them. Each reads real tool output, prints one line per item
+with the measured value and its limit, and ends with a verdict line. It exits 1
+when an item is over its limit and 2 when it cannot run (a missing file, report
+section or result line, a tool that fails or a time-out), so a check that cannot
+run never passes.
 
 The checks run after both levels are built and ``signoff`` has run on each,
 because three of them read what signoff writes under ``build/signoff/LEVEL/``:
 the final netlist (``layout/final.v``), the parasitics of each corner
-(``parasitics/CORNER.spef``) and ``report.json``. ``make checks`` runs all seven
+(``parasitics/CORNER.spef``) and ``report.json``. ``make checks`` runs all eight
 and fails at the end if any failed. ``make checks-cases`` runs each one on its bad
 inputs and passes only if every one of them fails with the expected message.
 Both targets are in ``scripts/checks.mk``, and reports go to ``build/checks/``.
@@ -45,6 +46,12 @@ Both targets are in ``scripts/checks.mk``, and reports go to ``build/checks/``.
      - ``6_final.gds`` of each level (KLayout)
      - no TopMetal2 shape, and the kit's TM2.bR
      - ``check-topmetal2``
+   * - ``check_antenna_strict.py``
+     - ``6_final.gds`` of each level (KLayout, a strict copy of the kit's
+       antenna deck)
+     - no marker: the kit's ratios of unprotected gates (200 on metal, 20 on
+       vias), with no tolerance
+     - ``check-antenna-strict``
    * - ``check_ir_sum.py``
      - signoff's ``report.json`` of both levels
      - lane plus top drop at most 2.0% on every rail
@@ -126,6 +133,63 @@ counts (drawing, pin, label, fill, obstruction). Any shape fails the item
 wider than 5 um, and reports every place where such a part is less than 5 um from
 any TopMetal2 with a projection of more than 50 um.
 
+Strict antennas
+---------------
+
+The lane's abstract carries no antenna figures, so neither the top's router nor
+signoff's antenna check can see a gate inside a lane behind its pin. The kit's
+KLayout antenna deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc`` in
+the PDK) reads the whole GDS, but it takes a gate as protected when any diffusion
+larger than 0.16 um2 is on its finished net, and then allows it the ratios of a
+protected gate (20000 on metal, 500 on vias). A driver that joins the net only
+through a higher metal protects nothing while the lower metals are etched. Take
+an SRAM address pin whose Metal2 and Metal3 meet the driving buffer only on
+Metal4: while Metal3 is etched, the gates inside the SRAM carry all of that wire
+alone.
+
+``check_antenna_strict.py`` builds a stricter copy of the kit's deck at run time
+in ``build/checks/antenna_strict/LEVEL/``. The kit's deck is read where it lies
+and is never copied into the repository. Four pieces of its text are replaced,
+and each must match exactly once, or the check cannot run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit's text
+     - strict copy
+     - effect
+   * - ``area(d) > 0.16 ? 1 : 0`` in the whole-net diode flag
+     - ``0``
+     - every gate is judged as unprotected, by Ant.b (metal, ratio 200) and
+       Ant.d (vias, ratio 20)
+   * - ``{ var =>`` in each layer's ratio
+     - ``{ "d" => diode, var =>``
+     - each layer's nets also collect the diffusion
+   * - ``area(#{var})`` in each layer's ratio
+     - ``area(d) > 0.16 ? 0 : area(#{var})``
+     - a layer's area counts unless a diffusion is on the net as it stands up
+       to that layer
+   * - the ``script_dir`` line
+     - the kit's folder
+     - the rule values still come from the kit
+
+KLayout runs the copy in deep mode with one thread. The script reads its report
+(``antenna_strict.lyrdb``) with KLayout's report database and makes each of the
+deck's 31 categories an item. A missing category, an item without its gate or
+ratio, a KLayout error or a time-out (two hours by default) stops the check with
+CANNOT RUN. Any marker fails its item, and every marker is listed with the
+centre of its gate and the cumulative ratio at that layer. Since the ratio only
+grows with the layers, a gate over the limit at Metal2 is listed again under
+every higher metal, and the last line counts the distinct places. A marker in a
+placed cell, such as a lane in the top's GDS, stands for every placement of that
+cell. It is given in the cell's coordinates, and in the top's at the one
+placement that the report names.
+
+The limits are the kit's rule values. We take no tolerance over them, because
+the layout is signed off without DRC waivers, so a ratio of 200.1 fails just as
+one of 300 does. The Ant.e and Ant.f items (protected gates) stay empty in the
+strict copy and show only that the report is complete.
+
 IR drop of both levels
 ----------------------
 
@@ -169,7 +233,7 @@ Bad inputs
 ----------
 
 Every check is seen to fail on its bad inputs in ``tests/cases/``. The TopMetal2
-layouts are generated by ``tests/cases/topmetal2/make_cases.py`` into
+and antenna layouts are generated by the ``make_cases.py`` in their folders into
 ``build/checks/cases/``, not committed.
 
 .. list-table::
@@ -197,6 +261,17 @@ layouts are generated by ``tests/cases/topmetal2/make_cases.py`` into
      - three generated layouts: a small TopMetal2 strap, two 6 um lines 3 um
        apart along 60 um, and, as a control, lines that keep TM2.bR
      - ``drawn`` fails on all three, TM2.bR fails only on the second
+   * - strict antennas
+     - two generated layouts: a 0.5 um2 gate under 300 um of Metal1 with no
+       diffusion on its net, and the same gate with a driver's drain that
+       joins it only through Via1 and Metal2, beside a copy whose drain joins
+       on Metal1
+     - Ant.b fails from Metal1 up at ratio 300.2 on both, and the copy passes.
+       The kit's own deck passes the second layout.
+   * - strict antennas
+     - a kit deck without the replaced expressions, and a GDS that does not
+       exist
+     - CANNOT RUN with "matched 0 times" and "no final GDS"
    * - IR sum
      - ``ir_sum/``: 0.92% + 1.31% on VDD, and no top figure for VSS
      - both rails fail
@@ -257,6 +332,20 @@ estimates and no sign-off result.
    * - TopMetal2
      - bad inputs only
      - not yet run on a level's GDS
+   * - strict antennas
+     - the lane's ``6_final.gds``, and a copy of the top's base
+       ``6_final.gds`` taken before the top was built again
+     - fails on both, with the same six gates on three lane nets, two gates
+       behind each input pin. Two nets end at ``u_raw_ram``'s A_ADDR[7]
+       (ratio 282.1 at Metal3) and A_ADDR[5] (211.1 at Metal2, 247.7 at
+       Metal3), whose drivers join them only on Metal4. The third is the D
+       input of the ``write_pointer[1]`` flop (200.1 at Metal4), whose driver
+       by the lane's signal edge joins it on Metal5. We traced the three nets
+       in the lane's GDS with KLayout's netlist extraction. In the top's run
+       the markers lie in cell ``tep_lane``, so every lane carries them, and
+       the top's own nets, the lanes' edges and the derandomizer SRAMs have
+       none. KLayout took 228 s on the lane and 617 s on the top, in 1.2 and
+       2.1 GB. The kit's unmodified deck finds no marker on either level.
    * - IR sum
      - bad inputs only
      - not yet run, since signoff had not yet run its check ``ir`` on either

@@ -207,6 +207,16 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - not read
      - not run
      - 123 (router's count when stopped)
+   * - `11 <lane_11_sram_diodes_and_trunk_guides.rst>`__
+     - SRAM input diodes, trunk guides held to their pins
+     - sign-off
+     - 20,749 placed
+     - 61.0%
+     - +0.099
+     - 0
+     - +0.090
+     - 0
+     - 0
    * - `top 1 <top_01_clock_tree.rst>`__
      - top on the routed lane's views, placement
      - placement
@@ -287,3 +297,23 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - -0.004 (fast, ``smp_data[57]``)
      - not run
      - not run
+   * - `top 7 <top_07_register_rows.rst>`__
+     - SRAM registers at their pins, clock wires estimated as Metal4, lane clock buffers
+     - sign-off, FAIL on clocks, OPEN on slack and electrical
+     - 16,127 placed
+     - 53.6%
+     - +0.211
+     - 0
+     - -0.017 (fast, sample inputs)
+     - 0
+     - 0
+   * - `top 8 <top_08_eco_reroute.rst>`__
+     - leaf buffers at their registers, ECO on every register input, whole layout routed again
+     - sign-off, OPEN on electrical (2 pins)
+     - 16,185 placed
+     - 53.6%
+     - +0.224
+     - 0
+     - +0.028
+     - 0
+     - 0

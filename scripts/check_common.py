@@ -9,7 +9,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 RESULTS = {
     "tep_lane": BUILD / "tep_lane/results/ihp-sg13g2/tep_lane/base",
-    "tep_top": BUILD / "tep_top/results/ihp-sg13g2/tep_top/base",
+    # the ECO stage writes the top's final layout as a flow variant of its own
+    "tep_top": BUILD / "tep_top/results/ihp-sg13g2/tep_top/eco",
 }
 SIGNOFF = {level: BUILD / "signoff" / level for level in RESULTS}
 

@@ -16,11 +16,11 @@ CHECK_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 CHECK_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: checks checks-cases check-clock-trunks check-clock-slew check-flat-timing \
-  check-topmetal2 check-ir-sum check-scan-shift check-reset-x
+  check-topmetal2 check-antenna-strict check-ir-sum check-scan-shift check-reset-x
 
 # Every check runs, and the target fails at the end if any failed
 CHECK_TARGETS := check-clock-trunks check-clock-slew check-flat-timing check-topmetal2 \
-  check-ir-sum check-scan-shift check-reset-x
+  check-antenna-strict check-ir-sum check-scan-shift check-reset-x
 checks:
 	failed=""; \
 	for target in $(CHECK_TARGETS); do \
@@ -66,6 +66,15 @@ check-topmetal2:
 	done; \
 	exit $$status
 
+# One KLayout process of one thread for each level. The top takes over half an
+# hour.
+check-antenna-strict:
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(CHECK_KLAYOUT) scripts/check_antenna_strict.py --level $$level --threads 1 || status=1; \
+	done; \
+	exit $$status
+
 check-ir-sum:
 	python3 scripts/check_ir_sum.py
 
@@ -100,6 +109,10 @@ check_case = mkdir -p $(CHECK_OUT)/cases && \
   done && \
   echo "checks-cases: $(1) rejected as expected"
 
+# The gate under the long Metal1 wire in both antenna layouts. Its text holds a
+# comma, so it cannot stand in a call's argument.
+CHECK_ANTENNA_GATE := "Ant.b_Metal1: gate at (1.25, 0.5) um, ratio 300.2"
+
 checks-cases:
 	$(call check_case,clock_trunks,$(CHECK_OPENROAD) scripts/check_clock_trunks.py --level tep_lane \
 	  --def $(CHECK_CASES)/clock_trunks/bad_trunks.def $(CHECK_LEFS) \
@@ -122,6 +135,23 @@ checks-cases:
 	  --gds $(CHECK_OUT)/cases/topmetal2/wide_lines.gds,"FAIL  TM2.bR  1 places")
 	$(call check_case,topmetal2_spaced_lines,$(CHECK_KLAYOUT) scripts/check_topmetal2.py \
 	  --gds $(CHECK_OUT)/cases/topmetal2/spaced_lines.gds,"PASS  TM2.bR  0 places" "FAIL  drawn")
+	$(CHECK_KLAYOUT) $(CHECK_CASES)/antenna_strict/make_cases.py $(CHECK_OUT)/cases/antenna_strict
+	$(call check_case,antenna_strict_long_wire,$(CHECK_KLAYOUT) scripts/check_antenna_strict.py \
+	  --gds $(CHECK_OUT)/cases/antenna_strict/long_wire.gds --top long_wire \
+	  --work $(CHECK_OUT)/cases/antenna_strict/long_wire,\
+	  "FAIL  Ant.b_Metal1  1 markers (ratio limit 200)" $(CHECK_ANTENNA_GATE) \
+	  "7 of 31 items failed")
+	$(call check_case,antenna_strict_late_driver,$(CHECK_KLAYOUT) scripts/check_antenna_strict.py \
+	  --gds $(CHECK_OUT)/cases/antenna_strict/late_driver.gds --top late_driver \
+	  --work $(CHECK_OUT)/cases/antenna_strict/late_driver,\
+	  "FAIL  Ant.b_Metal1  1 markers (ratio limit 200)" $(CHECK_ANTENNA_GATE) \
+	  "PASS  Ant.e_Metal1  0 markers" "1 distinct places carry a marker")
+	$(call check_case,antenna_strict_changed_deck,$(CHECK_KLAYOUT) scripts/check_antenna_strict.py \
+	  --gds $(CHECK_OUT)/cases/antenna_strict/long_wire.gds --top long_wire \
+	  --kit-deck $(CHECK_OUT)/cases/antenna_strict/changed_deck.drc \
+	  --work $(CHECK_OUT)/cases/antenna_strict/changed_deck,"CANNOT RUN" "matched 0 times")
+	$(call check_case,antenna_strict_missing,$(CHECK_KLAYOUT) scripts/check_antenna_strict.py \
+	  --gds $(CHECK_OUT)/cases/no_such.gds --top tep_lane,"CANNOT RUN: no final GDS")
 	$(call check_case,ir_sum,python3 scripts/check_ir_sum.py --lane $(CHECK_CASES)/ir_sum/lane_report.json \
 	  --top $(CHECK_CASES)/ir_sum/top_report.json,"FAIL  drop/VDD  2.23 %" "no top figure for VSS")
 	$(call check_case,scan_shift_unstitched,python3 scripts/check_scan_shift.py --level tep_lane \

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/tep_top/results/ihp-sg13g2/tep_top/base/1_2_yosys.v"
-odb = "build/tep_top/results/ihp-sg13g2/tep_top/base/6_final.odb"
-gds = "build/tep_top/results/ihp-sg13g2/tep_top/base/6_final.gds"
+odb = "build/tep_top/results/ihp-sg13g2/tep_top/eco/6_final.odb"
+gds = "build/tep_top/results/ihp-sg13g2/tep_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -36,5 +36,5 @@ export POST_CTS_TCL = $(TEP_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(TEP_ROOT)/flow/common/clock_trunks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TEP_ROOT)/flow/tep_lane/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TEP_ROOT)/flow/tep_lane/route_antennas.tcl

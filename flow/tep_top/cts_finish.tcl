@@ -133,6 +133,49 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   }
 }
+
+# Leaf buffers go to their registers too. The tree builder sets some in the
+# middle of the derandomizer SRAMs, and the legalizer then pushed them out to
+# the far side: a leaf of the write data registers ran 300 um across both SRAMs
+# and reached 188 ps of clock slew at the typical corner (limit 150 ps).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$leaf || $loads == 0} {
+    continue
+  }
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 50 * $dbu} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "cts_finish: $moved leaf buffers moved to their registers"
 detailed_placement
 
 # A buffer beside each clock pin. The tree builder drives its root from the
@@ -152,8 +195,8 @@ foreach clock {clk hclk} {
 # mouth, ended with 0.64 ns edges. Where a tree net's slowest load is over
 # 0.4 ns, a buffer halfway to the centre of its loads beyond 200 um takes them
 # over.
-# Nets to the lanes' clock pins are left as built, since a repeater there moved
-# one lane's registers 0.6 ns against the others.
+# Nets to the lanes' clock pins are left to clock_balance.tcl, since a single
+# repeater there moved one lane's registers 0.6 ns against the others.
 # repair_clock_nets was not used, because it buffers the trunk too and moved the
 # lanes' clock pins 1.3 ns later.
 estimate_parasitics -placement
@@ -202,4 +245,5 @@ foreach tree_net $slow_nets {
   puts "cts_finish: [llength $far] far loads of $name behind a repeater"
 }
 
+source $::env(TEP_ROOT)/flow/tep_top/clock_balance.tcl
 source $::env(TEP_ROOT)/flow/common/post_cts.tcl

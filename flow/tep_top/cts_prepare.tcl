@@ -22,3 +22,9 @@ if {[llength $::tep_sram_clocks] != 4} {
   error "cts_prepare: expected the two derandomizer SRAMs, found [expr {[llength $::tep_sram_clocks] / 2}]"
 }
 puts "cts_prepare: clock pins of [join [dict keys $::tep_sram_clocks] {, }] held out of the tree"
+
+# Clock wires are estimated as Metal4, where the trunks run. The platform's
+# clock estimate (2.5 ohm/um) made the long nets of the macro tree 0.2 ns slow
+# against sign-off's extraction, and the tree builder then hung the low word's
+# clock gate 0.4 ns early (top run 4).
+set_wire_rc -clock -layer Metal4

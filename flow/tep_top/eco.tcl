@@ -1,8 +1,7 @@
-# ECO on the top's final database: slew and hold at the derandomizer SRAMs' pins.
-# The write data registers stand far from the SRAMs, so their long nets break
-# the SRAM's own slew limit, and the upsized drivers break the SRAM's hold time.
-# We buffer beside each pin that is over its slew limit, string delay cells in
-# front of each SRAM input that misses hold, and route only the nets that change.
+# ECO on the top's final database: the slew and hold misses that sign-off's
+# extraction finds after routing. We buffer or upsize at each pin near its slew
+# limit, string delay cells in front of each input that misses hold, and route
+# the layout again on its global routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(TEP_ECO_ODB)
@@ -92,13 +91,13 @@ proc beside_pin {iterm distance} {
 # Starting figures, from the final report's extraction. The extractor is not
 # run in this session before routing, because it leaves wires that the
 # detailed router then rejects as non-orthogonal (DRT-1010). The slow copy is
-# read 2% above sign-off's capacitance to choose the pins, so that a pin just
-# under the limit here is taken too.
-read_corners $::env(TEP_ECO_SPEF) 1.1424
+# read 20% above sign-off's capacitance to choose the pins, because every net
+# is routed again below and that moved two pins from 0.74 to 0.82 ns (top run 8).
+read_corners $::env(TEP_ECO_SPEF) 1.344
 set slew_pins [slew_violators]
 read_corners $::env(TEP_ECO_SPEF) 1.12
 note "before: setup WNS [worst_slack max] ns, hold WNS [worst_slack min] ns"
-note "before: [llength $slew_pins] pins within 2% of their slew limit at the slow corner: $slew_pins"
+note "before: [llength $slew_pins] pins within 20% of their slew limit at the slow corner: $slew_pins"
 
 remove_fillers
 
@@ -234,6 +233,34 @@ foreach inst [$block getInsts] {
     note "hold: $name from [format %.3f $start] to [format %.3f [get_property $pin slack_min]] ns with $count delay cells ($cells), setup [format %.3f [get_property $pin slack_max]] ns"
   }
 }
+# Register inputs within 0.05 ns of missing hold at the fast corner get the
+# same treatment. They are mostly the sample inputs, whose port budget moves
+# with the tree's mean arrival, and which the flat timing of both levels reads
+# up to 0.03 ns worse than sign-off.
+set hold_margin 0.1
+foreach pin [all_registers -data_pins] {
+  set start [get_property $pin slack_min]
+  if {$start eq "INF" || $start >= 0.05} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set count 0
+  set cells {}
+  while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
+    if {[get_property $pin slack_max] < $setup_margin} {
+      note "hold: $name stops at setup slack [format %.3f [get_property $pin slack_max]] ns"
+      break
+    }
+    incr delays
+    incr count
+    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins $pin -location [beside_pin $iterm [expr {3 * $count}]] \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays]
+    lappend cells [get_full_name $buffer]
+  }
+  note "hold: $name from [format %.3f $start] to [format %.3f [get_property $pin slack_min]] ns with $count delay cells ($cells), setup [format %.3f [get_property $pin slack_max]] ns"
+}
 note "edits: $added slew buffers, $delays delay cells"
 
 # Legalize the new and resized cells only
@@ -266,18 +293,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-note "route: [dict size $touched] nets routed again"
-
 global_route -end_incremental
 
+# Every signal net is routed again on its global route. Routed incrementally,
+# the detailed router rewired 43 clock trunks that the ECO had not touched and
+# left them partly unjoined, which sign-off's parasitics check found (top run 6).
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+note "route: [dict size $touched] nets changed, $rerouted nets routed again"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+source $::env(TEP_ROOT)/flow/tep_top/route_guides.tcl
 detailed_route {*}$route_args
+source $::env(TEP_ROOT)/flow/common/trunk_guides_done.tcl
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas

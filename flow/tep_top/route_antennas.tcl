@@ -2,16 +2,10 @@
 # later round would cost another pass of the detailed router.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
-
-# The diodes load the nets that they protect, and an SRAM address pin went to
-# 0.52 ns against its own 0.38 ns limit. Slew and setup are repaired once more
-# on the global routes, and the nets that moved are routed again.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-detailed_placement
-global_route -end_incremental
 check_antennas
-check_placement
 global_connect
+
+# The diodes load the nets that they protect, but no slew repair follows here:
+# repair_design after repair_antennas stopped with EST-0104 (inconsistent
+# parasitics state) once the tree had changed (top run 8). The slew repair
+# after detailed routing and the ECO stage take those nets instead.

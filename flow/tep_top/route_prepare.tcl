@@ -6,6 +6,13 @@
 
 source $::env(TEP_ROOT)/flow/common/clock_trunks.tcl
 
+# The nets from the lane clock buffers to the lanes' clk pins are trunks too,
+# since each lane's own tree continues behind its pin
+foreach lane {u_lane_0 u_lane_1 u_lane_2 u_lane_3} {
+  set net [[[[ord::get_db_block] findInst $lane] findITerm clk] getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]

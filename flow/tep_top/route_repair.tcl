@@ -1,3 +1,6 @@
+# The clock trunks' guides were held to their pins for the router's first run
+source $::env(TEP_ROOT)/flow/common/trunk_guides_done.tcl
+
 # Slew repair on the detailed routes. Long nets that passed at global route came
 # out at up to 1.16 ns at the slow corner once extracted (limit 0.8 ns), and the
 # SRAMs' data inputs at 0.66 ns (limit 0.60 ns). The repair runs on the global

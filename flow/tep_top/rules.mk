@@ -2,7 +2,7 @@
 # early sign-off checks, the floorplan check and continuous integration.
 # Included by the Makefile, whose stamp scheme and lane variables it uses.
 
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_VARIANT ?= base
 TOP_WORK := $(BUILD)/tep_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tep_top/$(TOP_VARIANT)
@@ -79,18 +79,20 @@ TOP_FLOORPLAN_INPUTS := flow/tep_top/outline.tcl flow/tep_top/floorplan.tcl \
   flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/grid.tcl \
   flow/common/check_supplies.tcl
 TOP_PLACE_INPUTS := flow/tep_top/scan_chains.tcl flow/tep_top/pins.tcl flow/tep_top/reports.tcl \
-  flow/common/place_repair.tcl flow/common/connect_supplies.tcl
+  flow/tep_top/sram_registers.tcl flow/tep_top/place_prepare.tcl flow/common/place_repair.tcl flow/common/connect_supplies.tcl
 
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_SYNTH_INPUTS),$(EOL_HASH) $(TOP_VIEW_HASH) $(TOP_VARIANT))
 TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH))
 TOP_CTS_INPUTS := flow/tep_top/route.mk flow/tep_top/cts_prepare.tcl flow/tep_top/cts_finish.tcl \
+  flow/tep_top/clock_balance.tcl \
   flow/common/post_cts.tcl flow/tep_top/reports.tcl flow/tep_top/clock_report.tcl
 TOP_GRT_INPUTS := flow/common/clock_trunks.tcl flow/tep_top/route_prepare.tcl \
   flow/tep_top/route_antennas.tcl
 TOP_PLACE_HASH := $(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 TOP_CTS_HASH := $(call content_hash,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH))
 TOP_GRT_HASH := $(call content_hash,$(TOP_GRT_INPUTS),$(TOP_CTS_HASH))
-TOP_ROUTE_INPUTS := flow/tep_top/route_repair.tcl
+TOP_ROUTE_INPUTS := flow/tep_top/route_repair.tcl flow/tep_top/route_guides.tcl flow/common/trunk_guides.tcl \
+  flow/common/trunk_guides_done.tcl
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_ROUTE_INPUTS),$(TOP_GRT_HASH))
 TOP_SYNTH_STAMP := $(STAMPS)/top-synth-$(TOP_VARIANT)-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP := $(STAMPS)/top-floorplan-$(TOP_VARIANT)-$(TOP_FLOORPLAN_HASH)
@@ -147,7 +149,8 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 # belongs to, so that it joins this stage's stamp alone.
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	rm -f $(STAMPS)/top-route-$(TOP_VARIANT)-*
-	$(TOP_ORFS) POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/tep_top/route_repair.tcl do-5_2_route
+	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/tep_top/route_guides.tcl \
+	  POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/tep_top/route_repair.tcl do-5_2_route
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -164,17 +167,18 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP) $(TOP_LANE_GDS_FILE)
 	$(call top_clock_report,6_final)
 	touch $@
 
-# ECO on the final database (flow/tep_top/eco.tcl): buffers and delay cells at
-# the derandomizer SRAMs' pins, routed incrementally. Its result is a flow
-# variant of its own, whose final report and GDS the stock flow then writes, with
-# the lanes' GDS merged as before. Its layout still fails sign-off's parasitics
-# check on clock nets that its router touched (runs/top_06_eco.rst), so sign-off
-# and the hand-off stay on the final database until that is mended.
+# ECO on the final database (flow/tep_top/eco.tcl): buffers, resized drivers and
+# delay cells where sign-off's extraction finds slew and hold misses, then the
+# whole layout routed again on its global routes. Its result is a flow variant
+# of its own, whose final report and GDS the stock flow then writes, with the
+# lanes' GDS merged as before. It is the top's final layout: sign-off, the
+# hand-off views, the picture and the project's own checks read it.
 TOP_ECO_VARIANT := eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl constraints/tep_top_func.sdc,$(TOP_FINAL_HASH))
+TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl constraints/tep_top_func.sdc \
+  flow/tep_top/route_guides.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl,$(TOP_FINAL_HASH))
 TOP_ECO_STAMP := $(STAMPS)/top-eco-$(TOP_VARIANT)-$(TOP_ECO_HASH)
 
 .PHONY: top-eco
@@ -199,15 +203,15 @@ $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
 # Hand-off views: GDS, LEF, netlist, and parasitics and Liberty for each corner,
 # each in an OpenROAD session of its own, and each mode's constraints
 TOP_HANDOFF := $(BUILD)/handoff/tep_top
-TOP_HANDOFF_RUN = TEP_FINAL_ODB=$(TOP_RESULTS)/6_final.odb TEP_VIEW_DIR=$(TOP_HANDOFF) TEP_ROOT=$(ROOT) \
+TOP_HANDOFF_RUN = TEP_FINAL_ODB=$(TOP_ECO_RESULTS)/6_final.odb TEP_VIEW_DIR=$(TOP_HANDOFF) TEP_ROOT=$(ROOT) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) openroad -no_init -no_splash -threads $(TOP_CORES) -exit flow/tep_top/handoff_views.tcl
 
 .PHONY: top-views
-top-views: $(TOP_FINAL_STAMP)
+top-views: $(TOP_ECO_STAMP)
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/tep_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/tep_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_HANDOFF)/tep_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/tep_top.v
 	for corner in abstract slow typ fast func shift; do \
 	  TEP_VIEW_CORNER=$$corner $(TOP_HANDOFF_RUN) > $(TOP_HANDOFF)/$$corner.log 2>&1 || \
 	    { tail -20 $(TOP_HANDOFF)/$$corner.log; exit 1; }; \
@@ -216,8 +220,8 @@ top-views: $(TOP_FINAL_STAMP)
 
 # Picture of the final layout
 .PHONY: top-picture
-top-picture: $(TOP_FINAL_STAMP)
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=$(TOP_WORK)/top_routed.png -rd width=800 \
+top-picture: $(TOP_ECO_STAMP)
+	klayout -zz -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd out=$(TOP_WORK)/top_routed.png -rd width=800 \
 	  -r flow/tep_top/picture.py
 
 # Sign-off's early checks of the top's constraints, on the placed database

@@ -1,6 +1,9 @@
 # Scan chains of the top's own registers: chains 8 and 9 on clk and chain 10 on
 # hclk, each stitched in placement order between its scan_in and scan_out port.
-# The lanes' chains 0 to 7 are wired in the RTL.
+# The lanes' chains 0 to 7 are wired in the RTL. The SRAMs' registers take their
+# places first, so that the chains follow them.
+
+source $::env(TEP_ROOT)/flow/tep_top/sram_registers.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
