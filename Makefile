@@ -234,6 +234,7 @@ lane-signoff: $(LANE_SIGNOFF_STAMP)
 
 $(LANE_SIGNOFF_STAMP): $(LANE_FINAL_STAMP)
 	rm -f $(STAMPS)/lane-signoff-$(LANE_VARIANT)-*
+	mkdir -p $(dir $(LANE_SIGNOFF_OUT))
 	status=0; signoff run signoff/tep_lane.toml -j $(SIGNOFF_CORES) > $(LANE_SIGNOFF_OUT).log 2>&1 || status=$$?; \
 	test -f $(LANE_SIGNOFF_OUT)/report.json || { tail -20 $(LANE_SIGNOFF_OUT).log; exit 1; }; \
 	echo $$status > $@

@@ -98,8 +98,8 @@ as 1.0% in the top, from its TopMetal1 pins to the lanes' pins and its own cells
 and 1.0% in each lane. For the chip grid's planning, the drop of the chip's own
 grid up to the block's TopMetal1 pins comes on top of these 2% and is not
 budgeted here. With the workload's activity the sign-off command read 0.052% on
-VDD in the lane (lane run 9) and 0.069% in the top (top run 4), so 0.121% on
-VDD and 0.109% on VSS added up (scripts/check_ir_sum.py).
+VDD in the lane (lane run 11) and 0.064% in the top (top run 10), so 0.117% on
+VDD and 0.142% on VSS added up (scripts/check_ir_sum.py).
 
 Clocks
 ------
@@ -115,12 +115,13 @@ The port budgets count from the mean clock arrival at each interface's port
 registers, not from the clock pin. The chip must therefore time its side of each
 interface against the block's clock pin edge plus that arrival. The arrival is
 reported by the flow for every routed run, and every port register of an interface
-is held within 300 ps of it (500 ps where a macro is on the path). On the routed
-layout of top run 4 (runs/top_04_signoff.rst), read with the sign-off command's
-parasitics and its ``mean_clock_arrival`` in OpenSTA, the mean arrival of ``clk``
-at its port registers is 2.90 ns at the slow corner and 1.23 ns at the fast
-corner, and that of ``hclk`` 0.80 ns and 0.34 ns. Sign-off measured a port skew
-of 0.157 ns on that layout. The table gives the planning figure for each
+is held within 300 ps of it (500 ps where a macro is on the path). On the final
+layout of top run 10 (runs/top_10_signoff.rst), the sign-off command measured
+the mean arrival of ``clk`` at its registers as 2.72 ns at the slow corner and
+1.16 ns at the fast corner, and that of ``hclk`` as 0.79 ns and 0.34 ns, with a
+port skew of 0.191 ns. The flat timing of both levels on that layout gives an
+insertion delay of at most 3.15 ns and a skew of 0.514 ns over every ``clk``
+register of both levels at the slow corner. The table gives the planning figure for each
 interface; the measured mean is one figure for each clock.
 
 .. list-table::
@@ -133,27 +134,27 @@ interface; the measured mean is one figure for each clock.
    * - south samples
      - T0, by the south pins
      - ``clk``
-     - 2.90 ns slow, 1.23 ns fast (planned at most 4.5 ns)
+     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
    * - north primitives
      - frame register
      - ``clk``
-     - 2.90 ns slow, 1.23 ns fast (planned at most 4.5 ns)
+     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
    * - east trigger and readout
      - accept register, readout output registers
      - ``clk``
-     - 2.90 ns slow, 1.23 ns fast (planned at most 4.5 ns)
+     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
    * - pass-through, west
      - first stage
      - ``clk``
-     - 2.90 ns slow, 1.23 ns fast (planned at most 4.5 ns)
+     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
    * - pass-through, east
      - second stage
      - ``clk``
-     - 2.90 ns slow, 1.23 ns fast (planned at most 4.5 ns)
+     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
    * - AHB-Lite
      - AHB slave
      - ``hclk``
-     - 0.80 ns slow, 0.34 ns fast
+     - 0.79 ns slow, 0.34 ns fast
 
 Port timing
 -----------

@@ -11,7 +11,8 @@ own estimates up to run 7. From run 8 on they come from sign-off on extracted
 parasitics (max RC at the slow corner, min RC at the fast corner), and hold is
 the worst of both modes at the fast corner. The top's rows give the flow's
 figures up to top run 3, which estimate parasitics from placement or global
-routes unless they say otherwise, and sign-off's from top run 4 on. The top's
+routes unless they say otherwise, and sign-off's from top run 4 on, except
+where a row names the ECO's own estimate. The top's
 instance counts include the four lanes, the two SRAMs and the antenna diodes.
 
 .. list-table::
@@ -315,5 +316,25 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.224
      - 0
      - +0.028
+     - 0
+     - 0
+   * - `top 9 <top_09_lane11_trunk_guides.rst>`__
+     - on lane run 11, trunk guides, ECO with 20% slew margin
+     - ECO, 2 pins over slew in its own figures, sign-off not run
+     - not counted
+     - not read
+     - +0.219 (ECO's estimate)
+     - 0
+     - +0.038 (ECO's estimate)
+     - 0
+     - 0 (router's own count)
+   * - `top 10 <top_10_signoff.rst>`__
+     - ECO with 34% slew margin
+     - sign-off, PASS
+     - 16,279 placed
+     - 53.7%
+     - +0.215
+     - 0
+     - +0.068
      - 0
      - 0

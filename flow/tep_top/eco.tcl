@@ -91,13 +91,14 @@ proc beside_pin {iterm distance} {
 # Starting figures, from the final report's extraction. The extractor is not
 # run in this session before routing, because it leaves wires that the
 # detailed router then rejects as non-orthogonal (DRT-1010). The slow copy is
-# read 20% above sign-off's capacitance to choose the pins, because every net
-# is routed again below and that moved two pins from 0.74 to 0.82 ns (top run 8).
-read_corners $::env(TEP_ECO_SPEF) 1.344
+# read 34% above sign-off's capacitance to choose the pins, because every net
+# is routed again below. That took one net from 0.60 to 0.74 ns of slew on its
+# raw extraction, and 20% did not cover it (top runs 8 and 9).
+read_corners $::env(TEP_ECO_SPEF) 1.5
 set slew_pins [slew_violators]
 read_corners $::env(TEP_ECO_SPEF) 1.12
 note "before: setup WNS [worst_slack max] ns, hold WNS [worst_slack min] ns"
-note "before: [llength $slew_pins] pins within 20% of their slew limit at the slow corner: $slew_pins"
+note "before: [llength $slew_pins] pins within 34% of their slew limit at the slow corner: $slew_pins"
 
 remove_fillers
 

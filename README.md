@@ -13,71 +13,85 @@ SRAMs.
 
 ![The routed top: four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
-**Status: not signed off.** The RTL and its testbench pass at full size. The
-lane is routed and passes its sign-off; the top is routed to GDS and its sign-off
-still fails on a few SRAM data pins and on clock skew. The table gives what has
-been measured and which run it comes from, and the open items follow it.
+**Status:** both levels pass the sign-off command (SIGNOFF PASS on lane run 11 and
+top run 10), with the top built on the signed-off lane. The project's own
+checks pass except the clock-trunk rule, which one lane net and twelve top nets
+still miss, and the strict antenna deck, which finds one top-level gate pair at
+a ratio of 200.8 against 200. The table gives what has been measured and which run it comes from,
+and the open items follow it.
 
 ## Targets and results
 
-Figures come from the sign-off command's runs named in the last column, at the
-commit given there. "Lane run 9" is the lane's full sign-off on its final GDS
-(runs/lane_09_hold_margin_and_scan_ports.rst), "top run 4" the top's full
-sign-off on its routed layout (runs/top_04_signoff.rst). Slow-corner figures are
-on the derived end-of-life library with 5% OCV and 220 ps setup uncertainty.
+Figures come from the sign-off command's runs named in the last column.
+"Lane run 11" is the lane's full sign-off on its final GDS
+(runs/lane_11_sram_diodes_and_trunk_guides.rst), "top run 10" the top's full
+sign-off on its ECO layout (runs/top_10_signoff.rst), built on lane run 11's
+views. The project's own checks ran on the same layouts. Slow-corner figures
+are on the derived end-of-life library with 5% OCV and 220 ps setup
+uncertainty.
 
 | target | specification | lane | top | from |
 |---|---|---|---|---|
-| main clock | 137.5 MHz (7.2727 ns) | met, setup WNS +0.086 ns at slow | met, setup WNS +0.300 ns at slow | lane run 9 (870d3ea), top run 4 (bc9549f) |
-| hold, fast corner | met | +0.050 ns | **-0.151 ns on 4 SRAM data pins** | same |
-| scan shift mode, 20 MHz | met | setup +42.8 ns, hold +0.050 ns | setup +3.44 ns, hold -0.151 ns (same pins) | same |
+| main clock | 137.5 MHz (7.2727 ns) | met, setup WNS +0.099 ns at slow | met, setup WNS +0.215 ns at slow | lane run 11, top run 10 |
+| hold, fast corner | met | +0.090 ns | +0.068 ns | same |
+| scan shift mode, 20 MHz | met | setup +42.8 ns, hold +0.090 ns | setup +3.71 ns, hold +0.068 ns | same |
 | frames per cycle | 1.0 | 1.0 | 1.0 | bench workload run, both levels |
 | sample to primitive latency | at most 16 cycles | 15 | 15 | bench workload run |
 | pass-through | exactly 2 cycles | 2 | 2 | bench workload run |
-| max transition, data | 0.8 ns | met | **10 derandomizer SRAM data pins over the SRAM's own 0.595 ns** | lane run 9, top run 4 |
-| max transition, clock nets | 0.4 ns | 0.163 ns worst tree pin, every corner and mode | 0.219 ns worst (top run 4 report) | scripts/check_clock_slew.py on the lane; flow report on the top |
-| clock insertion, through the hierarchy | at most 5.1 ns | 1.65 ns inside the lane | 3.39 ns flat, slow corner | check_flat_timing on top run 4 |
-| clock skew, both levels | at most 0.6 ns | 0.33 ns inside the lane | **0.69 ns flat, slow corner** | check_flat_timing on top run 4 |
-| clock trunks on Metal4/Metal5 at double width | no wire off the rule beyond pin access | **92 of 195 trunk nets off the rule** | **119 of 300 trunk nets off the rule** | scripts/check_clock_trunks.py |
-| static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD, 0.051% VSS | 0.069% VDD, 0.058% VSS; sum 0.121% | check_ir_sum on lane run 9 and top run 4 |
-| layers | Metal1 to TopMetal1, no TopMetal2 | met (routing check) | met (routing check) | sign-off routing check |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, antenna pass | 0 markers, LVS pass, antenna pass | lane run 9, top run 4 |
+| max transition, data | 0.8 ns, SRAM pins their own | met | met (0 pins over) | sign-off electrical |
+| max transition, clock tree pins | 0.4 ns | 0.165 ns worst (slow), every corner and mode | 0.224 ns worst (slow), every corner and mode | scripts/check_clock_slew.py |
+| clock insertion, through the hierarchy | at most 5.1 ns | 1.64 ns inside the lane | 3.15 ns flat at slow (1.91 typical, 1.36 fast) | scripts/check_flat_timing.tcl |
+| clock skew, both levels | at most 0.6 ns | 0.33 ns inside the lane | 0.514 ns flat at slow (0.294 typical, 0.217 fast) | scripts/check_flat_timing.tcl |
+| flat timing across the hierarchy | setup and hold met | | met in both modes: setup +0.099 ns at slow, hold +0.022 ns at fast | scripts/check_flat_timing.tcl |
+| clock trunks on Metal4/Metal5 at double width | no wire off the rule beyond pin access | **1 of 195 trunk nets off the rule** | **12 of 228 trunk nets off the rule** | scripts/check_clock_trunks.py |
+| static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD | 0.064% VDD, 0.090% VSS; with the lane 0.117% VDD, 0.142% VSS | sign-off ir, scripts/check_ir_sum.py |
+| layers | Metal1 to TopMetal1, no TopMetal2 | met (routing check, TopMetal2 check) | met (routing check, TopMetal2 check) | sign-off routing, scripts/check_topmetal2.py |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, antenna pass, strict deck 0 markers | 0 markers, LVS pass, antenna pass; **strict deck: one gate pair at ratio 200.8** | sign-off, scripts/check_antenna_strict.py |
 | outline | lane 1.5:1, top 2:1, channels at most 40 um | 1079.52 x 721.98 um (1.495) | 3704.16 x 1852.20 um (2.000), channel 14.88 um | scripts/check_floorplan.py |
-| starting utilization | 52% | 51.8% at the floorplan, 60.8% final | 52.0% at the floorplan, 53.7% final | flow reports, sign-off placement |
-| placed cells | about 84,500 in all | 20,635 a lane | 16,131 own; 98,671 in all | sign-off placement |
+| starting utilization | 52% | 51.8% at the floorplan, 61.0% final | 52.0% at the floorplan, 53.7% final | flow reports, sign-off placement |
+| placed cells | about 84,500 in all | 20,749 a lane | 16,279 own; 99,275 with the four lanes, over the plan | sign-off placement |
 | FIR taps | 3 to 5, planned 4 | 4 (16,222 / 19,000 / 21,252 placed cells for 3 / 4 / 5) | | runs/lane_03_fir_taps.rst |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches (both levels' RTL, top bench) | | signoff --only coverage |
-| mutants | 85% / 70% | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | signoff --only mutants |
-| power, workload | | 26.6 mW | 138.8 mW (lanes included) | sign-off power |
-
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches (both levels' RTL, top bench) | | sign-off coverage |
+| mutants | 85% / 70% | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| power, workload | | 26.6 mW | 136.8 mW (lanes included) | sign-off power |
 
 ## What is open
 
-The lane passes its whole sign-off (SIGNOFF PASS). The top's sign-off fails on
-slack and electrical, and on its record, which is written once those pass. The
-open items, each with its figure and cause, stand in `signoff/pending`:
+Both levels are signed off by the sign-off command. What stays open stands in
+`signoff/pending`, with its figure and cause:
 
-- Top hold at the fast corner: -0.151 ns on four derandomizer SRAM data pins,
-  after the slew repair that follows detailed routing upsized their drivers.
-- Top slew: ten derandomizer SRAM data pins over the SRAM's own 0.595 ns limit
-  (0.645 ns worst), because the write-data registers stand far from the pins.
-- An ECO stage (`make top-eco`, runs/top_06_eco.rst) clears both of these in a
-  timing-only sign-off run, but its router disturbed 43 clock nets whose
-  parasitics sign-off finds incomplete, so sign-off and the hand-off stay on
-  run 4's layout until that is mended.
-- Clock skew over both levels: 0.69 ns against 0.6 ns. The lanes alone spread
-  0.58 ns behind their clock pins.
-- Clock trunks: trunk nets of both levels still carry Metal2 and Metal3 wire
-  beyond pin access; two attempts on the lane are recorded in
-  runs/lane_10_trunk_layers.rst. At the top the net to the lanes' clock pins is
-  taken for a leaf by the trunk script and gets no double-width rule.
-- Not yet run: the kit's extra DRC rules and density rules, the stricter antenna
-  deck on the top's GDS, TopMetal2 spacing and clock slew checks on the top's
-  GDS, and the shift mode and typical corner of the flat timing check.
+- Clock trunks (scripts/check_clock_trunks.py). The trunk guides held to the
+  pins (runs/lane_11_sram_diodes_and_trunk_guides.rst) brought the lane from 92
+  failing nets to 1 and the top from 119 to 12. The lane's miss is a 19.6 um
+  Metal3 jog. At the top, the clk pin's net and one net of the tree builder's
+  delay chain keep their global routes' guides, which the detailed router
+  rejects once cut to the pins (runs/top_09_lane11_trunk_guides.rst), two nets
+  to the lanes' pins narrow to the default width 2.1 um from the lane's pin,
+  and eight nets carry 5 to 69 um of Metal2 and Metal3 wire each, part of it
+  beyond pin access.
+- Strict antenna deck (scripts/check_antenna_strict.py) on the top's GDS: two
+  gates of one top-level net at (2602.3, 1110.1) um reach a ratio of 200.8 on
+  Metal4 and above, against the kit's 200. The lane's GDS has no marker since
+  its SRAM inputs got diodes, and the kit's own deck and sign-off's antenna
+  check pass both levels.
+- Placed cells: 99,275 in all against the planned about 84,500, with 20,749 a
+  lane (hold buffers from a 0.15 ns margin and 88 SRAM antenna diodes
+  included) and 16,279 in the top.
 
-The RTL has not changed since bb461ef, and no report so far calls for a change.
-RTL freeze is not declared yet, because the top's misses above are still open.
+Not run: the kit's metal density rules, which the sign-off configurations do
+not turn on because neither level draws metal fill, and the kit's extra DRC rules on the
+top, which its configuration leaves out as at a release of over 10,000 cells.
+The end-to-end `make signoff` from a clean checkout ran once, on commit 2a2303e
+(before the last ECO change), and stopped at the lane's sign-off step on a
+missing folder, which the Makefile now creates. Its later steps were not run
+again from clean.
 
+## RTL freeze
+
+The RTL is frozen at commit bb461ef, the last commit that changed `rtl/`. Every
+layout above was built from it, and no sign-off report, review or test since
+has called for a change. A later RTL change needs a reason from a report, a
+review or a failing test, and its commit says which.
 
 ## Using the repository
 
