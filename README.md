@@ -81,10 +81,16 @@ Both levels are signed off by the sign-off command. What stays open stands in
 Not run: the kit's metal density rules, which the sign-off configurations do
 not turn on because neither level draws metal fill, and the kit's extra DRC rules on the
 top, which its configuration leaves out as at a release of over 10,000 cells.
-The end-to-end `make signoff` from a clean checkout ran once, on commit 2a2303e
-(before the last ECO change), and stopped at the lane's sign-off step on a
-missing folder, which the Makefile now creates. Its later steps were not run
-again from clean.
+The end-to-end `make signoff` from a clean checkout ran once, on commit 2a2303e,
+whose ECO still selected slew pins with 20% margin (top run 9). It rebuilt both
+levels to GDS and reproduced run 9's layout: the top's sign-off found the same
+two slew pins and the trunk check the same nets. The lane's sign-off step failed
+at once on a missing `build/signoff` folder, which the Makefile now creates, and
+without the lane's own run the top's sign-off also failed on levels, record
+(the lanes' power was not counted), LVS (the lane was not shown clean) and DRC
+(the lanes were then checked inside, and the rule for Metal1 pin shapes on the
+5 nm grid gave 2,048 markers at the lanes' SRAMs). The run has not been
+repeated on the final commit.
 
 ## RTL freeze
 
