@@ -32,8 +32,8 @@ Sign-off (``signoff run signoff/tep_top.toml --out build/signoff/tep_top -j 6
    SIGNOFF PASS tep_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The lane's run on the same views (lane run 11) passed too, so both levels are
-signed off. The project's own checks on this layout and lane run 11 are in
-doc/checks.rst. Flat timing across both levels passes in both modes at every
+signed off. The project's own checks on this layout and lane run 11 are listed in the
+project checks document, section Status. Flat timing across both levels passes in both modes at every
 corner (skew 0.514 ns at slow, hold +0.022 ns at fast). The clock-trunk check
 still fails 12 of the top's 228 trunk nets and 1 of the lane's 195.
 

@@ -23,10 +23,9 @@ and the open items follow it.
 ## Targets and results
 
 Figures come from the sign-off command's runs named in the last column.
-"Lane run 11" is the lane's full sign-off on its final GDS
-(runs/lane_11_sram_diodes_and_trunk_guides.rst), "top run 10" the top's full
-sign-off on its ECO layout (runs/top_10_signoff.rst), built on lane run 11's
-views. The project's own checks ran on the same layouts. Slow-corner figures
+"Lane run 11" is the lane's full sign-off on its final GDS, "top run 10" the
+top's full sign-off on its ECO layout, built on lane run 11's views. Each run
+has its record under `runs/`. The project's own checks ran on the same layouts. Slow-corner figures
 are on the derived end-of-life library with 5% OCV and 220 ps setup
 uncertainty.
 
@@ -61,11 +60,11 @@ Both levels are signed off by the sign-off command. What stays open stands in
 `signoff/pending`, with its figure and cause:
 
 - Clock trunks (scripts/check_clock_trunks.py). The trunk guides held to the
-  pins (runs/lane_11_sram_diodes_and_trunk_guides.rst) brought the lane from 92
+  pins (lane run 11) brought the lane from 92
   failing nets to 1 and the top from 119 to 12. The lane's miss is a 19.6 um
   Metal3 jog. At the top, the clk pin's net and one net of the tree builder's
   delay chain keep their global routes' guides, which the detailed router
-  rejects once cut to the pins (runs/top_09_lane11_trunk_guides.rst), two nets
+  rejects once cut to the pins (top run 9), two nets
   to the lanes' pins narrow to the default width 2.1 um from the lane's pin,
   and eight nets carry 5 to 69 um of Metal2 and Metal3 wire each, part of it
   beyond pin access.
