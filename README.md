@@ -80,16 +80,19 @@ Both levels are signed off by the sign-off command. What stays open stands in
 Not run: the kit's metal density rules, which the sign-off configurations do
 not turn on because neither level draws metal fill, and the kit's extra DRC rules on the
 top, which its configuration leaves out as at a release of over 10,000 cells.
-The end-to-end `make signoff` from a clean checkout ran once, on commit 2a2303e,
-whose ECO still selected slew pins with 20% margin (top run 9). It rebuilt both
-levels to GDS and reproduced run 9's layout: the top's sign-off found the same
-two slew pins and the trunk check the same nets. The lane's sign-off step failed
-at once on a missing `build/signoff` folder, which the Makefile now creates, and
-without the lane's own run the top's sign-off also failed on levels, record
-(the lanes' power was not counted), LVS (the lane was not shown clean) and DRC
-(the lanes were then checked inside, and the rule for Metal1 pin shapes on the
-5 nm grid gave 2,048 markers at the lanes' SRAMs). The run has not been
-repeated on the final commit.
+
+`make signoff` ran from a clean checkout of commit 2a2303e, whose ECO still
+selected slew pins with 20% margin. It rebuilt both levels to GDS and reproduced
+top run 9's layout, with the same two slew pins and the same trunk nets. Its
+lane sign-off step failed at once on a missing `build/signoff` folder, which the
+Makefile now creates, and without the lane's own run the top's sign-off also
+failed on levels, record, LVS and DRC. `make signoff` then ran again in the same
+checkout, pulled to commit 8985150, where it rebuilt the top's ECO stage and
+passed 9 of its 10 steps: SIGNOFF PASS on both levels with the figures of lane
+run 11 and top run 10 (the record check compared them), and every own check,
+bad input and floorplan check passed except the clock-trunk and strict antenna
+checks above. So `make signoff` does not pass end to end yet, for those two
+checks alone.
 
 ## RTL freeze
 
