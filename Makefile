@@ -85,10 +85,10 @@ LANE_FLOORPLAN_STAMP := $(STAMPS)/lane-floorplan-$(LANE_VARIANT)-$(LANE_FLOORPLA
 LANE_PLACE_STAMP := $(STAMPS)/lane-place-$(LANE_VARIANT)-$(LANE_PLACE_HASH)
 LANE_CTS_HASH := $(call content_hash,flow/common/post_cts.tcl,$(LANE_PLACE_HASH))
 LANE_GRT_HASH := $(call content_hash,flow/common/clock_trunks.tcl flow/tep_lane/route_prepare.tcl \
-  flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH))
+  flow/common/trunk_pins.tcl flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH))
 LANE_CTS_STAMP := $(STAMPS)/lane-cts-$(LANE_VARIANT)-$(LANE_CTS_HASH)
 LANE_GRT_STAMP := $(STAMPS)/lane-grt-$(LANE_VARIANT)-$(LANE_GRT_HASH)
-LANE_ROUTE_INPUTS := flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl
+LANE_ROUTE_INPUTS := flow/common/trunk_route.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl
 LANE_ROUTE_HASH := $(call content_hash,$(LANE_ROUTE_INPUTS),$(LANE_GRT_HASH))
 LANE_ROUTE_STAMP := $(STAMPS)/lane-route-$(LANE_VARIANT)-$(LANE_ROUTE_HASH)
 LANE_FINAL_STAMP := $(STAMPS)/lane-final-$(LANE_VARIANT)-$(LANE_ROUTE_HASH)
@@ -135,12 +135,13 @@ $(LANE_GRT_STAMP): $(LANE_CTS_STAMP)
 	$(call lane_report,5_1_grt.odb,5_1_grt)
 	touch $@
 
-# Detailed routing and fill, judged by sign-off's routing check. The clock
-# trunks' guides below Metal4 shrink to their pins for this stage alone.
+# Detailed routing and fill, judged by sign-off's routing check. The route
+# stage's detailed routing runs in its PRE hook (flow/common/trunk_route.tcl),
+# which holds the clock trunks to their guides in every iteration; the flow's
+# own detailed_route is skipped, and the stage writes the database it leaves.
 $(LANE_ROUTE_STAMP): $(LANE_GRT_STAMP)
 	rm -f $(STAMPS)/lane-route-$(LANE_VARIANT)-*
-	$(LANE_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_guides.tcl \
-	  POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_guides_done.tcl do-5_2_route
+	$(LANE_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_route.tcl SKIP_DETAILED_ROUTE=1 do-5_2_route
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

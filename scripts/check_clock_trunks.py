@@ -35,8 +35,32 @@ def pin_boxes(net, margin):
     return boxes
 
 
-def near_pin(points, boxes):
-    return any(all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in points) for box in boxes)
+def near_pin(start, end, boxes):
+    """Whether every point of a segment (or of a via or patch, start == end) lies within pin access.
+
+    The segment may pass from one pin's box into another's: a wire between two
+    abutting cells (delaynet_24_clk of the lane, 2.9 um on Metal3) stays within
+    2 um of one pin or the other all along, though neither box holds both ends.
+    """
+    (x0, y0), (x1, y1) = start, end
+    if x0 != x1 and y0 != y1:
+        raise CannotRun(f"segment ({x0}, {y0}) to ({x1}, {y1}) is not axis-parallel")
+    horizontal = y0 == y1 and x0 != x1
+    fixed = y0 if horizontal else x0
+    low, high = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
+    spans = []
+    for box in boxes:
+        fixed_lo, fixed_hi, lo, hi = (box[1], box[3], box[0], box[2]) if horizontal else (box[0], box[2], box[1], box[3])
+        if fixed_lo <= fixed <= fixed_hi and hi >= low and lo <= high:
+            spans.append((lo, hi))
+    reach = low
+    for lo, hi in sorted(spans):
+        if lo > reach:
+            return False
+        reach = max(reach, hi)
+        if reach >= high:
+            return True
+    return reach >= high and bool(spans)
 
 
 def shapes(wire):
@@ -103,7 +127,8 @@ report_path.parent.mkdir(parents=True, exist_ok=True)
 with open(report_path, "w") as report:
     report.write(f"Clock trunks of {block.getName()} ({arguments.port}), {len(trunks)} nets.\n"
                  f"Rule: {' or '.join(TRUNK_LAYERS)} at {WIDTH_FACTOR:g} times the default width; other "
-                 f"layers, widths and vias only within {PIN_ACCESS_UM:g} um of a pin of the net.\n\n")
+                 f"layers, widths and vias only where every point lies within {PIN_ACCESS_UM:g} um of a pin of "
+                 f"the net.\n\n")
     for net in sorted(trunks, key=lambda net: net.getName()):
         name = net.getName()
         wire = net.getWire()
@@ -121,7 +146,7 @@ with open(report_path, "w") as report:
             on_rule = (kind == "via" and layer_name in TRUNK_LAYERS) or (
                 kind != "via" and layer_name in TRUNK_LAYERS
                 and (kind == "patch" or width >= WIDTH_FACTOR * default_width[layer_name]))
-            if not on_rule and not near_pin([start, end], boxes):
+            if not on_rule and not near_pin(start, end, boxes):
                 where = f"({start[0] / dbu:g}, {start[1] / dbu:g})"
                 if kind == "segment":
                     where += f" to ({end[0] / dbu:g}, {end[1] / dbu:g}), width {width / dbu:g} um"

@@ -117,6 +117,9 @@ checks-cases:
 	$(call check_case,clock_trunks,$(CHECK_OPENROAD) scripts/check_clock_trunks.py --level tep_lane \
 	  --def $(CHECK_CASES)/clock_trunks/bad_trunks.def $(CHECK_LEFS) \
 	  --report $(CHECK_OUT)/cases/clock_trunks.txt,"FAIL  clk  " "FAIL  clknet_trunk  " "2 of 2 items failed")
+	$(call check_case,clock_trunks_hops,$(CHECK_OPENROAD) scripts/check_clock_trunks.py --level tep_lane \
+	  --def $(CHECK_CASES)/clock_trunks/pin_hops.def $(CHECK_LEFS) \
+	  --report $(CHECK_OUT)/cases/clock_trunks_hops.txt,"PASS  hop_covered  " "FAIL  hop_gap  " "1 of 3 items failed")
 	$(call check_case,clock_trunks_missing,$(CHECK_OPENROAD) scripts/check_clock_trunks.py --level tep_lane \
 	  --odb $(CHECK_OUT)/cases/no_such.odb,"no routed database")
 	$(call check_case,clock_slew,$(CHECK_OPENROAD) scripts/check_clock_slew.py --level tep_lane \

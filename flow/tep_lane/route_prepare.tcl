@@ -50,6 +50,8 @@ foreach sram [$block getInsts] {
 }
 puts "route_prepare: $diodes antenna diodes at the SRAMs' inputs"
 
+source $::env(TEP_ROOT)/flow/common/trunk_pins.tcl
+
 global_connect
 detailed_placement
 check_placement

@@ -309,20 +309,9 @@ foreach net [$block getNets] {
 }
 note "route: [dict size $touched] nets changed, $rerouted nets routed again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-source $::env(TEP_ROOT)/flow/tep_top/route_guides.tcl
-detailed_route {*}$route_args
-source $::env(TEP_ROOT)/flow/common/trunk_guides_done.tcl
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+set ::trunk_route_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+source $::env(TEP_ROOT)/flow/common/trunk_route.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

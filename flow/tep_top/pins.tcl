@@ -51,10 +51,12 @@ proc port_bits {names} {
 
 # clk
 # Its trunk runs north from here to the spine, so the pin sits just east of the
-# lane block's keep-out.
+# lane block's keep-out. It is drawn on Metal4, a trunk layer, so that the net
+# to the port's buffer can keep to the trunk rule from the pin on; on Metal2
+# it left 22.8 um of Metal2 and Metal3 (top run 10).
 set grid 0.48
 set clk_x [expr {ceil(($lanes_ux + 15.0) / $grid) * $grid}]
-place_pin -pin_name clk -layer Metal2 -location [list $clk_x 0] -pin_size {0.3 1.2} \
+place_pin -pin_name clk -layer Metal4 -location [list $clk_x 0] -pin_size {0.4 1.2} \
   -force_to_die_boundary
 
 # West, within the spine's mouth

@@ -60,6 +60,10 @@ foreach lane [$block getInsts] {
 }
 puts "route_prepare: $::tep_diodes antenna diodes at the lanes' pins"
 
+source $::env(TEP_ROOT)/flow/common/trunk_pins.tcl
+global_connect
+check_placement
+
 global_connect
 detailed_placement
 check_placement

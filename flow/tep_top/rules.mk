@@ -87,11 +87,11 @@ TOP_CTS_INPUTS := flow/tep_top/route.mk flow/tep_top/cts_prepare.tcl flow/tep_to
   flow/tep_top/clock_balance.tcl \
   flow/common/post_cts.tcl flow/tep_top/reports.tcl flow/tep_top/clock_report.tcl
 TOP_GRT_INPUTS := flow/common/clock_trunks.tcl flow/tep_top/route_prepare.tcl \
-  flow/tep_top/route_antennas.tcl
+  flow/common/trunk_pins.tcl flow/tep_top/route_antennas.tcl
 TOP_PLACE_HASH := $(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 TOP_CTS_HASH := $(call content_hash,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH))
 TOP_GRT_HASH := $(call content_hash,$(TOP_GRT_INPUTS),$(TOP_CTS_HASH))
-TOP_ROUTE_INPUTS := flow/tep_top/route_repair.tcl flow/tep_top/route_guides.tcl flow/common/trunk_guides.tcl \
+TOP_ROUTE_INPUTS := flow/tep_top/route_repair.tcl flow/common/trunk_guides.tcl \
   flow/common/trunk_guides_done.tcl
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_ROUTE_INPUTS),$(TOP_GRT_HASH))
 TOP_SYNTH_STAMP := $(STAMPS)/top-synth-$(TOP_VARIANT)-$(TOP_SYNTH_HASH)
@@ -149,7 +149,7 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 # belongs to, so that it joins this stage's stamp alone.
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	rm -f $(STAMPS)/top-route-$(TOP_VARIANT)-*
-	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/tep_top/route_guides.tcl \
+	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/common/trunk_guides.tcl \
 	  POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/tep_top/route_repair.tcl do-5_2_route
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -178,7 +178,7 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl constraints/tep_top_func.sdc \
-  flow/tep_top/route_guides.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl,$(TOP_FINAL_HASH))
+  flow/common/trunk_route.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl,$(TOP_FINAL_HASH))
 TOP_ECO_STAMP := $(STAMPS)/top-eco-$(TOP_VARIANT)-$(TOP_ECO_HASH)
 
 .PHONY: top-eco
