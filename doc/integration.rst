@@ -38,7 +38,7 @@ end. The final outline and pin positions are those of the delivered LEF.
    * - south
      - ``smp_data``, ``smp_valid``, ``clk``
      - 106
-     - ``clk`` on Metal2 15 um east of the lane block, the samples along the
+     - ``clk`` on Metal4 15 um east of the lane block, the samples along the
        logic region east of it
    * - north
      - ``prim_data``, ``prim_valid``
@@ -52,7 +52,9 @@ end. The final outline and pin positions are those of the delivered LEF.
 The lanes' SRAMs line the south and north die edges at the west end, and the
 derandomizer SRAMs stand on the spine's axis about 200 um from the east edge.
 Signal and clock nets are routed on Metal2 to Metal5, and TopMetal1 carries only
-the supply straps. Nothing of the block is drawn on TopMetal2.
+the supply straps. The top's Metal5 tracks lie at 0.21 um + k x 0.42 um, half a
+pitch up from those of Metal1 and Metal3 (and from the lane's Metal5); the
+other layers keep the cells' grid of 0.48 um across and 0.42 um up. Nothing of the block is drawn on TopMetal2.
 
 Power
 -----
@@ -98,8 +100,8 @@ as 1.0% in the top, from its TopMetal1 pins to the lanes' pins and its own cells
 and 1.0% in each lane. For the chip grid's planning, the drop of the chip's own
 grid up to the block's TopMetal1 pins comes on top of these 2% and is not
 budgeted here. With the workload's activity the sign-off command read 0.052% on
-VDD in the lane (lane run 11) and 0.064% in the top (top run 10), so 0.117% on
-VDD and 0.142% on VSS added up (scripts/check_ir_sum.py).
+VDD in the lane (lane run 12) and 0.067% in the top (top run 12), so 0.118% on
+VDD and 0.173% on VSS added up (scripts/check_ir_sum.py).
 
 Clocks
 ------
@@ -116,12 +118,12 @@ registers, not from the clock pin. The chip must therefore time its side of each
 interface against the block's clock pin edge plus that arrival. The arrival is
 reported by the flow for every routed run, and every port register of an interface
 is held within 300 ps of it (500 ps where a macro is on the path). On the final
-layout of top run 10 (runs/top_10_signoff.rst), the sign-off command measured
-the mean arrival of ``clk`` at its registers as 2.72 ns at the slow corner and
-1.16 ns at the fast corner, and that of ``hclk`` as 0.79 ns and 0.34 ns, with a
-port skew of 0.191 ns. The flat timing of both levels on that layout gives an
-insertion delay of at most 3.15 ns and a skew of 0.514 ns over every ``clk``
-register of both levels at the slow corner. The table gives the planning figure for each
+layout of top run 12 (runs/top_12_trunks_closed.rst), the sign-off command
+measured the mean arrival of ``clk`` at its port registers as 2.92 ns at the
+slow corner and 1.25 ns at the fast corner, and that of ``hclk`` as 0.80 ns and
+0.34 ns, with a port skew of 0.126 ns on ``clk``. The flat timing of both levels
+on that layout gives an insertion delay of at most 3.31 ns and a skew of
+0.523 ns over every ``clk`` register of both levels at the slow corner. The table gives the planning figure for each
 interface; the measured mean is one figure for each clock.
 
 .. list-table::
@@ -134,27 +136,27 @@ interface; the measured mean is one figure for each clock.
    * - south samples
      - T0, by the south pins
      - ``clk``
-     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
+     - 2.92 ns slow, 1.25 ns fast (planned at most 4.5 ns)
    * - north primitives
      - frame register
      - ``clk``
-     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
+     - 2.92 ns slow, 1.25 ns fast (planned at most 4.5 ns)
    * - east trigger and readout
      - accept register, readout output registers
      - ``clk``
-     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
+     - 2.92 ns slow, 1.25 ns fast (planned at most 4.5 ns)
    * - pass-through, west
      - first stage
      - ``clk``
-     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
+     - 2.92 ns slow, 1.25 ns fast (planned at most 4.5 ns)
    * - pass-through, east
      - second stage
      - ``clk``
-     - 2.72 ns slow, 1.16 ns fast (planned at most 4.5 ns)
+     - 2.92 ns slow, 1.25 ns fast (planned at most 4.5 ns)
    * - AHB-Lite
      - AHB slave
      - ``hclk``
-     - 0.79 ns slow, 0.34 ns fast
+     - 0.80 ns slow, 0.34 ns fast
 
 Port timing
 -----------

@@ -218,6 +218,17 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.090
      - 0
      - 0
+   * - `12 <lane_12_trunk_route.rst>`__
+     - trunk pins clear of strap vias, guides lifted, guides followed in every
+       routing iteration
+     - sign-off
+     - 20,737 placed
+     - 60.9%
+     - +0.078
+     - 0
+     - +0.126
+     - 0
+     - 0
    * - `top 1 <top_01_clock_tree.rst>`__
      - top on the routed lane's views, placement
      - placement
@@ -336,5 +347,25 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.215
      - 0
      - +0.068
+     - 0
+     - 0
+   * - `top 11 <top_11_trunk_route.rst>`__
+     - on lane run 12, trunk route of lane run 12, clk port on Metal4
+     - sign-off, FAIL (2 pins over slew)
+     - not counted
+     - not read
+     - +0.231
+     - 0
+     - +0.035
+     - 0
+     - 0
+   * - `top 12 <top_12_trunks_closed.rst>`__
+     - Metal5 tracks moved, antenna rounds and a second slew round in the ECO
+     - sign-off, PASS
+     - 16,536 instances
+     - 53.8%
+     - +0.078
+     - 0
+     - +0.049
      - 0
      - 0

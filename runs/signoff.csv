@@ -2,31 +2,31 @@ name,figure,value
 tep_lane,bench_frames_per_cycle,1
 tep_lane,bench_latency_cycles,15
 tep_lane,bench_passthrough_cycles,2
-tep_lane,cell_area_um2,305770
+tep_lane,cell_area_um2,305741
 tep_lane,core_area_um2,740810
 tep_lane,die_area_um2,779392
 tep_lane,excepted_endpoints,0
 tep_lane,exceptions,2
-tep_lane,hold_slack_ns,0.090459
+tep_lane,hold_slack_ns,0.125941
 tep_lane,period_ns,7.2727
-tep_lane,power_mw,26.5814
-tep_lane,setup_slack_ns,0.099186
+tep_lane,power_mw,26.5688
+tep_lane,setup_slack_ns,0.077908
 tep_lane,synth_cells,16537
 tep_lane,timed_endpoints,8462
-tep_lane,wire_length_um,751951
+tep_lane,wire_length_um,753820
 tep_top,bench_frames_per_cycle,1
 tep_top,bench_latency_cycles,15
 tep_top,bench_passthrough_cycles,2
-tep_top,cell_area_um2,312168
+tep_top,cell_area_um2,319659
 tep_top,core_area_um2,6.73995e+06
 tep_top,die_area_um2,6.86085e+06
-tep_top,excepted_endpoints,1050
+tep_top,excepted_endpoints,1056
 tep_top,exceptions,12
-tep_top,hold_slack_ns,0.068093
+tep_top,hold_slack_ns,0.048789
 tep_top,max_delays_ns,64.5427
 tep_top,period_ns,7.2727
-tep_top,power_mw,136.844
-tep_top,setup_slack_ns,0.215195
+tep_top,power_mw,139.04
+tep_top,setup_slack_ns,0.078321
 tep_top,synth_cells,8203
-tep_top,timed_endpoints,12177
-tep_top,wire_length_um,2.33667e+06
+tep_top,timed_endpoints,12180
+tep_top,wire_length_um,2.36681e+06

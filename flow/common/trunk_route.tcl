@@ -39,35 +39,44 @@ set table [list \
   [list 7 -6 8 [expr {4 * $s}] $m [expr {10 * $s}] 0.95 0]]
 
 # The router repeats the table's last eight steps until its 64th iteration
-set steps $table
-while {[llength $steps] < 64} {
-  lappend steps {*}[lrange $table end-7 end]
+set ::trunk_route_steps $table
+while {[llength $::trunk_route_steps] < 64} {
+  lappend ::trunk_route_steps {*}[lrange $table end-7 end]
 }
-set steps [lrange $steps 0 63]
+set ::trunk_route_steps [lrange $::trunk_route_steps 0 63]
 
-detailed_route {*}$route_args -single_step_dr
-set step 0
-set violations -1
-foreach row $steps {
-  drt::step_dr {*}$row 1
-  set violations [drt::detailed_route_num_drvs]
-  puts "trunk route: iteration $step [list $row], $violations violations"
-  incr step
-  if {$step >= 3 && $violations == 0} {
-    break
+# One detailed route, step by step with guides followed; returns the number of
+# iterations. Every call routes the whole layout again from its present wires.
+proc trunk_route_run {route_args} {
+  detailed_route {*}$route_args -single_step_dr
+  set step 0
+  set violations -1
+  foreach row $::trunk_route_steps {
+    drt::step_dr {*}$row 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "trunk route: iteration $step [list $row], $violations violations"
+    incr step
+    if {$step >= 3 && $violations == 0} {
+      break
+    }
   }
-}
-drt::step_end
-if {$violations != 0} {
-  error "trunk route: $violations violations left after $step iterations"
+  drt::step_end
+  if {$violations != 0} {
+    error "trunk route: $violations violations left after $step iterations"
+  }
+  return $step
 }
 
-# Antenna repair as the flow's route stage does it, with the trunks still
-# marked, and then the mark taken off
+set iterations [trunk_route_run $route_args]
+
+# Antenna repair as the flow's route stage does it, each round routed the same
+# way, with the trunks still marked, and then the mark taken off. The ECO of top
+# run 11 ended with two trunks on Metal3 after two rounds that the router ran
+# in its own way, with guides followed for three iterations only.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  trunk_route_run $route_args
   incr rounds
 }
 source $::env(TEP_ROOT)/flow/common/trunk_guides_done.tcl
@@ -75,4 +84,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "trunk route: the design has unrouted nets"
 }
-puts "trunk route: $step iterations, $rounds antenna rounds"
+puts "trunk route: $iterations iterations, $rounds antenna rounds"

@@ -5,6 +5,8 @@ export DESIGN_NICKNAME = tep_top
 TEP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TEP_ROOT
 include $(TEP_ROOT)/flow/common/config.mk
+# Metal5's tracks half a pitch up from the lane's (flow/tep_top/make_tracks.tcl)
+export MAKE_TRACKS = $(TEP_ROOT)/flow/tep_top/make_tracks.tcl
 
 # Hardened lane: its LEF and one Liberty view per corner, each written from the
 # lane's own database in a session of its own (flow/tep_top/lane_views.tcl)

@@ -120,76 +120,80 @@ global_route -start_incremental
 # size or is a lane or a port.
 # Nets are named before any edit, because a buffer moves the loads to a new
 # net and a second pin of the same net must not be treated again.
-set slew_nets {}
-foreach name $slew_pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    dict lappend slew_nets [get_full_name [get_nets $name]] $name
-  } else {
-    dict lappend slew_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $name
-  }
-}
-
-set added 0
-dict for {net_name names} $slew_nets {
-  set net [get_nets $net_name]
-  set sram_pins {}
-  foreach name $names {
+proc fix_slew {slew_pins} {
+  global added block
+  set slew_nets {}
+  foreach name $slew_pins {
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [is_sram [[sta::sta_to_db_pin $pin] getInst]]} {
-      lappend sram_pins $pin
+    if {$pin eq ""} {
+      dict lappend slew_nets [get_full_name [get_nets $name]] $name
+    } else {
+      dict lappend slew_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $name
     }
   }
-  if {$sram_pins ne ""} {
-    foreach pin $sram_pins {
-      incr added
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [beside_pin [sta::sta_to_db_pin $pin] 3] -buffer_name eco_slew_$added -net_name eco_slew_net_$added]
-      note "slew: [get_full_name $buffer] (sg13g2_buf_4) in front of [get_full_name $pin]"
-    }
-    continue
-  }
-  set name [lindex $names 0]
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $driver] == 1} {
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    set master [[$inst getMaster] getName]
-    set larger {}
-    if {![[$inst getMaster] isBlock] && [regexp {^(.*)_([0-9]+)$} $master -> base size]} {
-      foreach cell [get_lib_cells -quiet */${base}_*] {
-        set candidate [get_property $cell name]
-        if {[regexp "^${base}_(\[0-9\]+)$" $candidate -> other] && $other > $size} {
-          lappend larger [list $other $candidate]
-        }
+
+  dict for {net_name names} $slew_nets {
+    set net [get_nets $net_name]
+    set sram_pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [is_sram [[sta::sta_to_db_pin $pin] getInst]]} {
+        lappend sram_pins $pin
       }
     }
-    if {$larger ne ""} {
-      set new_master [lindex [lsort -integer -index 0 $larger] 0 1]
-      replace_cell [$inst getName] $new_master
-      note "slew: [$inst getName] $master to $new_master, for $name"
+    if {$sram_pins ne ""} {
+      foreach pin $sram_pins {
+        incr added
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [beside_pin [sta::sta_to_db_pin $pin] 3] -buffer_name eco_slew_$added -net_name eco_slew_net_$added]
+        note "slew: [get_full_name $buffer] (sg13g2_buf_4) in front of [get_full_name $pin]"
+      }
       continue
     }
-    set origin [[sta::sta_to_db_pin $driver] getBBox]
-  } else {
-    set port [get_ports -quiet -of_objects $net -filter "direction==input"]
-    if {[llength $port] != 1} {
-      note "slew: $name has no single driver, left as it is"
+    set name [lindex $names 0]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      set larger {}
+      if {![[$inst getMaster] isBlock] && [regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+        foreach cell [get_lib_cells -quiet */${base}_*] {
+          set candidate [get_property $cell name]
+          if {[regexp "^${base}_(\[0-9\]+)$" $candidate -> other] && $other > $size} {
+            lappend larger [list $other $candidate]
+          }
+        }
+      }
+      if {$larger ne ""} {
+        set new_master [lindex [lsort -integer -index 0 $larger] 0 1]
+        replace_cell [$inst getName] $new_master
+        note "slew: [$inst getName] $master to $new_master, for $name"
+        continue
+      }
+      set origin [[sta::sta_to_db_pin $driver] getBBox]
+    } else {
+      set port [get_ports -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $port] != 1} {
+        note "slew: $name has no single driver, left as it is"
+        continue
+      }
+      set origin [[lindex [[[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {$loads eq ""} {
+      note "slew: $name has no cell load, left as it is"
       continue
     }
-    set origin [[lindex [[[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+    incr added
+    set location [list [ord::dbu_to_microns [expr {([$origin xMin] + [$origin xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$origin yMin] + [$origin yMax]) / 2}]]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location $location \
+      -buffer_name eco_slew_$added -net_name eco_slew_net_$added]
+    note "slew: [get_full_name $buffer] (sg13g2_buf_8) after the driver of $net_name"
   }
-  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  if {$loads eq ""} {
-    note "slew: $name has no cell load, left as it is"
-    continue
-  }
-  incr added
-  set location [list [ord::dbu_to_microns [expr {([$origin xMin] + [$origin xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$origin yMin] + [$origin yMax]) / 2}]]]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location $location \
-    -buffer_name eco_slew_$added -net_name eco_slew_net_$added]
-  note "slew: [get_full_name $buffer] (sg13g2_buf_8) after the driver of $net_name"
 }
+set added 0
+fix_slew $slew_pins
 
 # Hold. Delay cells go in front of each SRAM input that misses hold at the
 # fast corner, one at a time, until it has the margin, while setup at the slow corner
@@ -198,6 +202,27 @@ dict for {net_name names} $slew_nets {
 set hold_margin 0.1
 set setup_margin 0.5
 set delays 0
+
+# Up to four delay cells in front of one input pin, the first one offset + 3 um
+# from it and each further one 3 um on, while setup keeps its margin
+proc add_hold_delays {pin iterm name start offset} {
+  global delays hold_margin setup_margin
+  set count 0
+  set cells {}
+  while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
+    if {[get_property $pin slack_max] < $setup_margin} {
+      note "hold: $name stops at setup slack [format %.3f [get_property $pin slack_max]] ns"
+      break
+    }
+    incr delays
+    incr count
+    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins $pin -location [beside_pin $iterm [expr {$offset + 3 * $count}]] \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays]
+    lappend cells [get_full_name $buffer]
+  }
+  note "hold: $name from [format %.3f $start] to [format %.3f [get_property $pin slack_min]] ns with $count delay cells ($cells), setup [format %.3f [get_property $pin slack_max]] ns"
+}
 set clock_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
 foreach inst [$block getInsts] {
   if {![is_sram $inst]} {
@@ -217,21 +242,7 @@ foreach inst [$block getInsts] {
     if {$start eq "INF" || $start >= 0} {
       continue
     }
-    set count 0
-    set cells {}
-    while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
-      if {[get_property $pin slack_max] < $setup_margin} {
-        note "hold: $name stops at setup slack [format %.3f [get_property $pin slack_max]] ns"
-        break
-      }
-      incr delays
-      incr count
-      set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$iterm getNet] getName]] \
-        -load_pins $pin -location [beside_pin $iterm [expr {3 + 3 * $count}]] \
-        -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays]
-      lappend cells [get_full_name $buffer]
-    }
-    note "hold: $name from [format %.3f $start] to [format %.3f [get_property $pin slack_min]] ns with $count delay cells ($cells), setup [format %.3f [get_property $pin slack_max]] ns"
+    add_hold_delays $pin $iterm $name $start 3
   }
 }
 # Register inputs within 0.05 ns of missing hold at the fast corner get the
@@ -244,87 +255,87 @@ foreach pin [all_registers -data_pins] {
   if {$start eq "INF" || $start >= 0.05} {
     continue
   }
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  set count 0
-  set cells {}
-  while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
-    if {[get_property $pin slack_max] < $setup_margin} {
-      note "hold: $name stops at setup slack [format %.3f [get_property $pin slack_max]] ns"
-      break
-    }
-    incr delays
-    incr count
-    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$iterm getNet] getName]] \
-      -load_pins $pin -location [beside_pin $iterm [expr {3 * $count}]] \
-      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays]
-    lappend cells [get_full_name $buffer]
-  }
-  note "hold: $name from [format %.3f $start] to [format %.3f [get_property $pin slack_min]] ns with $count delay cells ($cells), setup [format %.3f [get_property $pin slack_max]] ns"
+  add_hold_delays $pin [sta::sta_to_db_pin $pin] [get_full_name $pin] $start 0
 }
 note "edits: $added slew buffers, $delays delay cells"
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# Wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# Up to two rounds of legalizing, routing and measuring. Pins that the route
+# leaves over their slew limit, though they were not near it before, are
+# repaired in a second round: two of them in top run 11.
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= 2} {incr round} {
+  # Legalize the new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-global_route -end_incremental
-
-# Every signal net is routed again on its global route. Routed incrementally,
-# the detailed router rewired 43 clock trunks that the ECO had not touched and
-# left them partly unjoined, which sign-off's parasitics check found (top run 6).
-set rerouted 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  global_connect
+
+  # Wires of every net whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  global_route -end_incremental
+
+  # Every signal net is routed again on its global route. Routed incrementally,
+  # the detailed router rewired 43 clock trunks that the ECO had not touched and
+  # left them partly unjoined, which sign-off's parasitics check found (top run 6).
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  note "route: [dict size $touched] nets changed, $rerouted nets routed again"
+
+  set ::trunk_route_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  source $::env(TEP_ROOT)/flow/common/trunk_route.tcl
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+  # Figures on the routed result, once it is written
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  read_corners $::env(RESULTS_DIR)/6_eco.spef 1.12
+  set remaining [slew_violators]
+  note "after: setup WNS [worst_slack max] ns, hold WNS [worst_slack min] ns"
+  note "after: [llength $remaining] pins over their slew limit at the slow corner: $remaining"
+  if {![llength $remaining] || $round == 2} {
+    break
+  }
+  note "round 2: [llength $remaining] pins over their slew limit after the route are repaired and the layout routed again"
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+  fix_slew $remaining
 }
-note "route: [dict size $touched] nets changed, $rerouted nets routed again"
-
-set ::trunk_route_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-source $::env(TEP_ROOT)/flow/common/trunk_route.tcl
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# Figures on the routed result, once it is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_corners $::env(RESULTS_DIR)/6_eco.spef 1.12
-set remaining [slew_violators]
-note "after: setup WNS [worst_slack max] ns, hold WNS [worst_slack min] ns"
-note "after: [llength $remaining] pins over their slew limit at the slow corner: $remaining"
 sta::redirect_string_begin
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -scenes slow -max_count 10

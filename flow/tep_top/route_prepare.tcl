@@ -60,7 +60,11 @@ foreach lane [$block getInsts] {
 }
 puts "route_prepare: $::tep_diodes antenna diodes at the lanes' pins"
 
+# The cells that trunk_pins.tcl moves hold their place while the legalizer
+# makes room, and two of them can come to overlap (top run 12): a last
+# legalization with every cell free settles them.
 source $::env(TEP_ROOT)/flow/common/trunk_pins.tcl
+detailed_placement
 global_connect
 check_placement
 

@@ -76,7 +76,7 @@ TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv
   constraints/tep_top_func.sdc constraints/tep_top_common.sdc constraints/tep_top_crossings.sdc
 TOP_FLOORPLAN_INPUTS := flow/tep_top/outline.tcl flow/tep_top/floorplan.tcl \
   flow/tep_top/rows.tcl flow/tep_top/pdn.tcl flow/tep_top/lane_straps.tcl \
-  flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/grid.tcl \
+  flow/common/make_tracks.tcl flow/tep_top/make_tracks.tcl flow/common/fastroute.tcl flow/common/grid.tcl \
   flow/common/check_supplies.tcl
 TOP_PLACE_INPUTS := flow/tep_top/scan_chains.tcl flow/tep_top/pins.tcl flow/tep_top/reports.tcl \
   flow/tep_top/sram_registers.tcl flow/tep_top/place_prepare.tcl flow/common/place_repair.tcl flow/common/connect_supplies.tcl
