@@ -244,6 +244,8 @@ $(LANE_SIGNOFF_STAMP): $(LANE_FINAL_STAMP)
 # Hand-off views of the lane: GDS, LEF, Liberty at each corner, the netlist and
 # the parasitics that sign-off judged, and the constraints of both modes. The
 # LEF and Liberty are the ones that the top's flow writes from the final lane.
+# The clock-trunk report of each level joins its views; a level whose trunks
+# break the rule fails the hand-off.
 
 HANDOFF := $(BUILD)/handoff/tep_lane
 HANDOFF_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
@@ -263,7 +265,10 @@ handoff: top-views $(LANE_SIGNOFF_STAMP)
 	done
 	cp constraints/tep_lane_func.sdc constraints/tep_lane_shift.sdc constraints/tep_lane_common.sdc $(HANDOFF)/
 	cp $(LANE_SIGNOFF_OUT)/report.json $(HANDOFF)/signoff_report.json
-	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory check-clock-trunks
+	cp $(BUILD)/checks/clock_trunks/tep_lane.txt $(HANDOFF)/tep_lane_clock_trunks.txt
+	cp $(BUILD)/checks/clock_trunks/tep_top.txt $(TOP_HANDOFF)/tep_top_clock_trunks.txt
+	ls -l $(HANDOFF) $(TOP_HANDOFF)
 
 # ---------------------------------------------------------------------------
 # Full sign-off from a clean checkout: both levels to GDS, signoff on each, and

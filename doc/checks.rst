@@ -89,8 +89,10 @@ net (a cell's pin, a lane's pin or the port). A segment may pass from one pin's
 segment in the box of one pin, and so failed ``delaynet_24_clk`` of the lane, a
 2.9 um Metal3 wire between two abutting delay buffers whose every point lies
 within 2 um of one of the two pins. A segment that leaves the boxes for any
-length still fails (``clock_trunks/pin_hops.def`` below). The report ``build/checks/clock_trunks/LEVEL.txt`` is
-the clock-trunk report of the hand-off. It gives one line per trunk net with its
+length still fails (``clock_trunks/pin_hops.def`` below). The report
+``build/checks/clock_trunks/LEVEL.txt`` is the clock-trunk report of the
+hand-off, which ``make handoff`` copies next to each level's views as
+``LEVEL_clock_trunks.txt``. It gives one line per trunk net with its
 wire length by layer and lists every offending shape under it, for example::
 
     clknet_trunk: 45.3 um (Metal4 21.0, Metal5 24.3), 1 off the rule

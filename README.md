@@ -109,7 +109,7 @@ Other targets:
 | `make` | the end-of-life library and the lane through detailed routing |
 | `make lane-place`, `make top-place` | one level through placement |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the clock-trunk report of both levels under `build/handoff/` |
 | `make checks-cases` | each of the project's own checks on its bad input |
 
 `build/` is expected to be a link to a folder outside the checkout (for example
