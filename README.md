@@ -76,13 +76,21 @@ no open item. What stays short of the plan or was not run:
   because each of its antenna rounds routes the whole layout again so that the
   trunks keep to their guides.
 
-`make signoff` was not run from a clean checkout on the commit of lane run 12
-and top run 12; the two runs were made with the committed flow's targets
-(`make lane-final`, `make lane-signoff`, `make top-eco`) and `signoff run
-... --record` at each level, and the project's checks with their own targets.
-It last ran from a clean checkout at commit 8985150, on lane run 11 and top run
-10, where it passed 9 of its 10 steps and failed only on the clock-trunk and
-strict antenna checks that lane run 12 and top run 12 have since closed.
+`make signoff` was started from a clean checkout of commit a72ba0f (the commit
+of lane run 12 and top run 12) at the end of the session, at the thread counts
+of those runs (`LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`). When this was
+written it had passed its first three steps (the end-of-life library and its
+bad inputs, the lane to GDS, the lane's sign-off) with the lane's layout and
+figures the same as lane run 12's, and it was in the top's ECO stage, whose
+inputs and edits matched top run 12's (setup WNS 0.046 ns and hold WNS
+-0.051 ns before the ECO, 13 slew buffers and 219 delay cells). Lane run 12 and
+top run 12 themselves were made with the committed flow's targets
+(`make lane-final`, `make lane-signoff`, `make top-eco`) and `signoff run ...
+--record` at each level, and the project's checks with their own targets. The
+last complete run of `make signoff` from a clean checkout was at commit
+8985150, on lane run 11 and top run 10, where it passed 9 of its 10 steps and
+failed only on the clock-trunk and strict antenna checks that lane run 12 and
+top run 12 have since closed.
 
 ## RTL freeze
 
