@@ -16,6 +16,7 @@ SRAMs.
 **Status:** both levels pass the sign-off command (SIGNOFF PASS on lane run 12 and
 top run 12), with the top built on the signed-off lane, and the project's own
 checks pass on both, the clock-trunk rule and the strict antenna deck included.
+`make signoff` passes end to end from a clean checkout.
 The table gives what has been measured and which run it comes from, and the
 open items follow it.
 
@@ -76,21 +77,17 @@ no open item. What stays short of the plan or was not run:
   because each of its antenna rounds routes the whole layout again so that the
   trunks keep to their guides.
 
-`make signoff` was started from a clean checkout of commit a72ba0f (the commit
-of lane run 12 and top run 12) at the end of the session, at the thread counts
-of those runs (`LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`). When this was
-written it had passed its first three steps (the end-of-life library and its
-bad inputs, the lane to GDS, the lane's sign-off) with the lane's layout and
-figures the same as lane run 12's, and it was in the top's ECO stage, whose
-inputs and edits matched top run 12's (setup WNS 0.046 ns and hold WNS
--0.051 ns before the ECO, 13 slew buffers and 219 delay cells). Lane run 12 and
-top run 12 themselves were made with the committed flow's targets
-(`make lane-final`, `make lane-signoff`, `make top-eco`) and `signoff run ...
---record` at each level, and the project's checks with their own targets. The
-last complete run of `make signoff` from a clean checkout was at commit
-8985150, on lane run 11 and top run 10, where it passed 9 of its 10 steps and
-failed only on the clock-trunk and strict antenna checks that lane run 12 and
-top run 12 have since closed.
+`make signoff` ran from a clean checkout of commit a72ba0f (the commit of lane
+run 12 and top run 12), at the thread counts of those runs (`LANE_CORES=6
+TOP_CORES=8 SIGNOFF_CORES=6`), and passed all 10 of its steps
+(`signoff: 10 steps passed`). It rebuilt both levels to GDS with the same
+figures as lane run 12 and top run 12 (lane setup +0.078 ns and hold
++0.126 ns; the top's ECO with the same edits and second round; top setup
++0.078 ns and hold +0.049 ns), SIGNOFF PASS at both levels, and every own check,
+bad input and floorplan check passed. In the same checkout, pulled to commit
+dd3304f, `make handoff TOP_LANE_STAGE=final` built both levels' views with
+their clock-trunk reports (0 of 195 and 0 of 309 trunk nets off the rule). It
+took about two and a half hours on this machine.
 
 ## RTL freeze
 
