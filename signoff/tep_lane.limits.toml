@@ -47,3 +47,8 @@ rc = "nom"
 name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
+
+# Outline at the 52% starting utilization (1079.52 x 721.98 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 779400

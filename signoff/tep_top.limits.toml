@@ -131,3 +131,8 @@ max = 16
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline at the 52% starting utilization (3704.16 x 1852.20 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6860900
