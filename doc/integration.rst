@@ -7,10 +7,12 @@ chip needs to place it, feed it, clock it, time its ports and test it. The ports
 and registers are specified in the Kostanay-TEP interface document, and the
 derivations of the sizes and budgets below are in the Kostanay-TEP specification.
 
-The outline and pin figures here are planning figures. The measured ones come from
-the flow's runs listed in ``runs/``. Figures measured on a routed layout name
-their run; the measured outline is 3704.16 x 1852.20 um. Nothing else in these notes has been measured on a
-routed layout yet, and each section says which figures are still open.
+The planned figures come from the Kostanay-TEP specification. Measured figures
+name the run that gave them, and all of them come from the signed-off layouts of
+lane run 12 and top run 12 (``runs/``), which ``make signoff`` rebuilds from a
+clean checkout with the same figures. The final outline is 3704.16 x 1852.20 um
+for the top and 1079.52 x 721.98 um for a lane, and the final pin positions are
+those of the delivered LEF.
 
 Outline and pins
 ----------------
@@ -250,8 +252,10 @@ Scan
 
 The block is full scan with eleven chains. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens every
-clock gate. The chain lengths are set by the layout and will be given by the
-routed runs. They are not known yet.
+clock gate. The chain lengths below are those of the final netlists of lane run
+12 and top run 12, where the project's scan shift simulation
+(``scripts/check_scan_shift.py``) shifted a pattern through every chain with no
+mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -263,55 +267,112 @@ routed runs. They are not known yet.
    * - 2k, 2k+1 (k = 0 to 3)
      - ``scan_in[2k+1:2k]``, ``scan_out[2k+1:2k]``
      - ``clk``
-     - lane ``u_lane_k``
+     - lane ``u_lane_k``, 834 and 835 flops
    * - 8, 9
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``clk``
-     - the top's ``clk`` registers
+     - the top's ``clk`` registers, 1149 flops each
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``hclk``
-     - the top's ``hclk`` registers
+     - the top's ``hclk`` registers, 104 flops
+
+What the chip must do
+---------------------
+
+A few things that the block relies on are left to the chip.
+
+Metal fill and density
+  The block draws no metal fill, so the kit's density rules have not been run on
+  it. Its rows are filled with the kit's plain fill cells (no decap), so the
+  front-end layers are drawn throughout the core. The chip's fill step must add
+  metal fill on Metal1 to TopMetal1 over and inside the block, lanes included,
+  keeping its spacing to the block's wires, and the chip's DRC must then run the
+  kit's density rules on the whole die.
+
+TopMetal2 over the block
+  TopMetal2 belongs to the chip grid and the block draws nothing on it. Where two
+  chip TopMetal2 lines run side by side for over 50 um and one is wider than
+  5 um, they must be at least 5 um apart (the kit's rule TM2.bR), in power straps
+  and rings too. The block's own drop was computed with its TopMetal1 pins fed
+  along their whole length, so the chip's TopMetal2 straps must cross them often
+  enough that the drop between two crossings stays small (section Power).
+
+``rst_n`` during shift
+  The test program must hold ``rst_n`` high (inactive) for the whole of scan
+  shift. In the shift mode ``test_mode`` takes the main reset straight from the
+  pin to every main-domain register, around its synchronizer, so a pulse on the
+  pin would clear the chains in mid-shift. The block's constraints therefore
+  check no hold time from ``rst_n`` in either mode (``set_false_path -hold -from
+  [get_ports rst_n]``) and bound only its setup to one period of ``clk``.
+  ``rst_n`` may be pulsed between patterns, with ``scan_en`` at 0.
+
+Clock arrival at ``clk`` and ``hclk``
+  The port budgets count from the mean clock arrival at each interface's port
+  registers (section Clocks). The chip's tree must therefore clock its own
+  registers on the far side of every interface at the block's pin arrival plus
+  that mean arrival, 2.92 ns at the slow corner and 1.25 ns at the fast corner
+  for ``clk`` and 0.80 ns and 0.34 ns for ``hclk`` (top run 12), within the
+  chip's own share of the skew. Earlier or later arrivals come straight out of the
+  interface's budget, on setup at one side and hold at the other. Inside the
+  block, ``clk`` reaches every register within 3.31 ns of the pin at the slow
+  corner, with a skew of 0.523 ns over both levels.
 
 Hand-off views
 --------------
 
-The project's Makefile is to build these views from a clean checkout into
-``build/``. None has been built or checked yet.
+``make handoff`` builds the views of both levels from the final databases into
+``build/handoff/tep_lane/`` and ``build/handoff/tep_top/``. It builds each level
+to GDS first if that has not been done, and fails if a level's clock trunks break
+the rule. The Liberty models and the top's parasitics are written at three
+corners, each in an OpenROAD session of its own, so that no corner's delays leak
+into another's view.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - notes
+     - ``tep_lane``
+     - ``tep_top``
    * - GDS
-     - ``tep_top``, ``tep_lane``
-     - signed-off layout
+     - ``tep_lane.gds``, the signed-off layout
+     - ``tep_top.gds``, the signed-off layout with the lane and SRAM layouts
+       merged in
    * - LEF
-     - ``tep_top``, ``tep_lane``
-     - outline, pins and obstructions
+     - ``tep_lane.lef``, the abstract that the top was built on
+     - ``tep_top.lef``, outline, pins and obstructions
    * - Liberty
-     - ``tep_top``, ``tep_lane``
-     - three corners: slow_1p08V_125C on the end-of-life library,
-       typ_1p20V_25C and fast_1p32V_m40C
+     - ``tep_lane_slow_1p08V_125C.lib``, ``tep_lane_typ_1p20V_25C.lib``,
+       ``tep_lane_fast_1p32V_m40C.lib``
+     - ``tep_top_slow.lib``, ``tep_top_typ.lib``, ``tep_top_fast.lib``, at the
+       same three corners
    * - netlist
-     - ``tep_top``, ``tep_lane``
-     - final Verilog netlist
+     - ``tep_lane.v``, the final netlist that sign-off read
+     - ``tep_top.v``, the final netlist, lanes and SRAMs as instances
    * - SPEF
-     - ``tep_top``, ``tep_lane``
-     - extracted parasitics at maximum, nominal and minimum RC
+     - one a corner, the sign-off command's own extraction
+     - one a corner, OpenRCX with resistance and capacitance raised 11% at the
+       slow corner and lowered 11% at the fast one
    * - SDC
-     - ``tep_top``, ``tep_lane``
-     - ``constraints/``, by level and mode (func and shift)
-   * - end-of-life library
-     - both
-     - ``scripts/derive_eol_library.py``, which derives the slow library from
-       the installed kit and checks it
+     - ``tep_lane_func.sdc``, ``tep_lane_shift.sdc``, ``tep_lane_common.sdc``
+       from ``constraints/``
+     - ``tep_top_func.sdc``, ``tep_top_shift.sdc``, each mode's constraints
+       written out flat
    * - clock-trunk report
-     - both
-     - every ``clk`` net above the leaf buffers, with any wire outside Metal4 and
-       Metal5 at double width
+     - ``tep_lane_clock_trunks.txt``
+     - ``tep_top_clock_trunks.txt``
+   * - sign-off report
+     - ``signoff_report.json`` of the lane's run
+     - the top's run is in ``build/signoff/tep_top/report.json``
+
+The corners are slow_1p08V_125C on the end-of-life library, typ_1p20V_25C and
+fast_1p32V_m40C. The end-of-life library itself is made by
+``scripts/derive_eol_library.py`` (``make eol``, into ``build/eol/``), which the
+chip can run on its own copy of the kit. The top's Liberty models are written
+with both clocks propagated through their built trees and with no driver, load or
+delay on any port, so that the chip's own slews and loads apply. ``make
+handoff`` last ran in a clean checkout of commit dd3304f, where it built every
+view above.
 
 The slow corner is the kit's slow library with every cell delay and output
 transition raised 6%, the SRAMs' slow views included. The chip must time the block
