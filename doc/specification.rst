@@ -633,8 +633,11 @@ top's (section Power). The channel between the columns is what is left of that
 step, and it must stay within 40 um. A lane's width must therefore lie within
 40 um below a whole number of pitches, for example 1054.4 to 1094.4 um (15
 pitches) or 1127.4 to 1167.4 um (16 pitches). The planned 1099 um falls between
-the two and would leave a 68.6 um channel, so the lane's outline has to be
-brought to one of these ranges.
+the two and would leave a 68.6 um channel, so the lane's outline is brought into
+the first range. As built, the lane's die is 1079.52 x 721.98 um and the channel
+14.88 um, with the top's die at 3704.16 x 1852.20 um (lane run 12 and top run 12,
+``scripts/check_floorplan.py``). These outlines are the specification's goals at
+RTL freeze: at most 779,400 um2 for the lane and 6,860,900 um2 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -764,20 +767,211 @@ parallel in L5 and L6 and the channel still takes one sample a cycle.
    :header-rows: 1
 
    * - level
-     - cells
      - instances
+     - planned cells
+     - synthesized cells
      - placed cells
+     - placed cell area
    * - ``tep_lane`` (``FIR_TAPS`` = 4)
-     - about 18,000
      - 4
-     - 72,000
+     - about 18,000
+     - 16,537
+     - 20,737
+     - 305,741 um2
    * - ``tep_top``, own logic
-     - about 12,500
      - 1
-     - 12,500
+     - about 12,500
+     - 8,203
+     - 16,530
+     - 319,659 um2
    * - all
      - 
-     - 
      - about 84,500
+     - 74,351
+     - 99,478
+     - 1.543 mm2
 
-The ten SRAMs are two in each lane and the two derandomizer macros.
+The plan counted about 18,000 cells a lane and about 12,500 for the top's own
+logic, 84,500 in all. As built, the block holds 99,478 standard cells, 18% over
+the plan, and ten SRAMs (two in each lane and the two derandomizer macros). The
+floorplan tables above keep the planned figures, because the outlines were sized
+from them.
+
+Placed cells are the standard cells of the final database without fill. The kit
+needs no tap cells and the flow places no decap, so nothing else is left out. Tie
+cells and antenna diodes are counted. Synthesized cells are the cell instances of
+the synthesized netlist without the SRAMs and lanes. Note that the flow's own
+report of the top gives 16,536 instances, because it counts the four lanes and
+the two SRAMs as well.
+
+``make cell-counts`` sorts every instance of each level's final database by the
+step that added it (``scripts/count_cells.py``) and writes the tables below. An
+instance that no rule names fails the count.
+
+.. list-table:: Lane cells by origin
+   :header-rows: 1
+
+   * - origin
+     - synthesized
+     - placed
+     - placed area (um2)
+   * - logic as synthesized
+     - 15,572
+     - 15,572
+     - 239,350
+   * - synthesis buffers, removed at the floorplan
+     - 963
+     - 
+     - 
+   * - synthesis tie cells, replaced at the floorplan
+     - 2
+     - 
+     - 
+   * - tie cells, one for each constant input
+     - 
+     - 1,372
+     - 9,957
+   * - scan port buffers
+     - 
+     - 4
+     - 36
+   * - port buffers
+     - 
+     - 196
+     - 1,424
+   * - repair in timing-driven global placement
+     - 
+     - 1,457
+     - 12,347
+   * - repair_design buffers
+     - 
+     - 381
+     - 3,727
+   * - repair_timing setup buffers
+     - 
+     - 371
+     - 3,054
+   * - clock tree buffers
+     - 
+     - 446
+     - 20,231
+   * - clock tree dummy loads
+     - 
+     - 138
+     - 2,322
+   * - clock delay buffers (latency balancing)
+     - 
+     - 45
+     - 2,041
+   * - hold cells
+     - 
+     - 656
+     - 10,712
+   * - antenna diodes
+     - 
+     - 99
+     - 539
+   * - total
+     - 16,537
+     - 20,737
+     - 305,741
+
+.. list-table:: Top cells by origin (own logic)
+   :header-rows: 1
+
+   * - origin
+     - synthesized
+     - placed
+     - placed area (um2)
+   * - logic as synthesized
+     - 7,544
+     - 7,544
+     - 201,353
+   * - synthesis buffers, removed at the floorplan
+     - 657
+     - 
+     - 
+   * - synthesis tie cells, replaced at the floorplan
+     - 2
+     - 
+     - 
+   * - tie cells, one for each constant input
+     - 
+     - 2,441
+     - 17,716
+   * - port buffers
+     - 
+     - 319
+     - 2,829
+   * - repair in timing-driven global placement
+     - 
+     - 2,925
+     - 31,505
+   * - repair_design buffers
+     - 
+     - 497
+     - 9,881
+   * - ECO slew buffers
+     - 
+     - 15
+     - 354
+   * - clock tree buffers
+     - 
+     - 694
+     - 31,436
+   * - clock tree dummy loads
+     - 
+     - 128
+     - 2,335
+   * - clock delay buffers (latency balancing)
+     - 
+     - 29
+     - 1,315
+   * - hold cells
+     - 
+     - 956
+     - 15,589
+   * - antenna diodes
+     - 
+     - 982
+     - 5,345
+   * - total
+     - 8,203
+     - 16,530
+     - 319,659
+
+Logic is counted by name, since synthesis names survive the flow. Resizing
+changes a cell's master but adds no cell, and scan replacement swaps every flop
+one for one for its scan twin (1,669 in the lane, 2,402 in the top), so these
+stay in the logic row. The clock gates (38 in the lane, 8 in the top) are logic
+too. Scan stitching adds only the lane's four buffers between its scan ports and
+its chains, since no chain mixes clocks and so no lockup latch is needed. The
+clock tree rows hold the tree builder's buffers, the top's buffers at its clock
+ports, at the lanes' and SRAMs' clock pins, and the dummy loads with which the
+tree builder balances its clusters. The delay rows hold the tree builder's
+latency-balancing buffers. The top's hold cells are 737 from the flow's repair
+and 219 from its ECO.
+
+Most of the growth over the plan comes from three origins. Every constant input
+gets its own tie cell. In the lane, 1,001 of its 1,372 tie cells hold the reset
+pin of a flop without a reset high, because the kit's scan flop always has one,
+and most of the rest tie the SRAMs' BIST and unused inputs. Timing-driven global
+placement buffers the long nets, which adds 2,925 buffers in the top. The lane's
+hold repair aims 0.15 ns over the limit, and its delay cells come in steps of
+about 0.25 ns at the fast corner.
+
+The specification's sizes are therefore corrected to the built figures: 20,737
+placed cells a lane, 16,530 for the top's own logic and 99,478 in all, from
+16,537 and 8,203 synthesized cells. Neither the design's function nor its
+layout was changed to reach them.
+
+Some of these cells serve no function that a check needs, and they are the next
+area to recover:
+
+- Hold cells beyond the hold limit. By an estimate on the final lane with
+  sign-off's parasitics, 522 of the lane's 656 hold cells could go with hold
+  still met at every corner in both modes (393 with 50 ps kept in hand). The
+  estimate sets the removed cells' delays to zero in static timing and leaves out
+  the load changes. The top's hold cells have not been analysed.
+- Tie cells, one a pin. A tie cell can hold several nearby pins, so most of the
+  lane's 1,372 and the top's 2,441 could be shared.

@@ -16,7 +16,7 @@ CHECK_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 CHECK_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: checks checks-cases check-clock-trunks check-clock-slew check-flat-timing \
-  check-topmetal2 check-antenna-strict check-ir-sum check-scan-shift check-reset-x
+  check-topmetal2 check-antenna-strict check-ir-sum check-scan-shift check-reset-x cell-counts
 
 # Every check runs, and the target fails at the end if any failed
 CHECK_TARGETS := check-clock-trunks check-clock-slew check-flat-timing check-topmetal2 \
@@ -95,6 +95,16 @@ check-reset-x:
 	  || status=1; \
 	exit $$status
 
+# Cells of each level's final database by the step that added them. It holds
+# no specification limit, so the checks target does not run it.
+cell-counts:
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(CHECK_OPENROAD) scripts/count_cells.py --level $$level \
+	    --report $(CHECK_OUT)/cell_counts/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Each check must fail on its bad inputs with the message given here
 
@@ -165,4 +175,12 @@ checks-cases:
 	  "PASS  chain_0" "FAIL  chain_1")
 	$(call check_case,reset_x,python3 scripts/check_reset_x.py --extra $(CHECK_CASES)/reset_x/force_ro_valid.sv \
 	  --work $(CHECK_OUT)/cases/reset_x,"FAIL  ro_valid" "PASS  prim_valid")
+	$(call check_case,cell_counts,$(CHECK_OPENROAD) scripts/count_cells.py --level tep_lane \
+	  --def $(CHECK_CASES)/cell_counts/unclassified.def $(CHECK_LEFS) \
+	  --netlist $(CHECK_CASES)/cell_counts/synthesized.v --report $(CHECK_OUT)/cases/cell_counts.txt,\
+	  "UNCLASSIFIED  spare_buffer_0  sg13g2_buf_1" "UNCLASSIFIED  stray_tie_0  sg13g2_tielo" \
+	  "2 of 8 instances unclassified")
+	$(call check_case,cell_counts_missing,$(CHECK_OPENROAD) scripts/count_cells.py --level tep_lane \
+	  --netlist $(CHECK_CASES)/cell_counts/no_such.v --report $(CHECK_OUT)/cases/cell_counts_missing.txt,\
+	  "CANNOT RUN: no synthesized netlist")
 	@echo "checks-cases: every check failed on its bad inputs"

@@ -49,7 +49,7 @@ uncertainty.
 | DRC, LVS, antennas | clean | 0 markers, LVS pass, antenna pass, strict deck 0 markers | 0 markers, LVS pass, antenna pass, strict deck 0 markers | sign-off, scripts/check_antenna_strict.py |
 | outline | lane 1.5:1, top 2:1, channels at most 40 um | 1079.52 x 721.98 um (1.495) | 3704.16 x 1852.20 um (2.000), channel 14.88 um | scripts/check_floorplan.py |
 | starting utilization | 52% | 51.8% at the floorplan, 60.9% final | 52.0% at the floorplan, 53.8% final | flow reports, ECO database |
-| placed cells | about 84,500 in all | 20,737 a lane | 16,536 own; 99,484 with the four lanes, over the plan | flow report, ECO database |
+| placed cells | about 84,500 in all (corrected to the built 99,478) | 20,737 a lane | 16,530 own; 99,478 with the four lanes | `make cell-counts` on the final databases |
 | FIR taps | 3 to 5, planned 4 | 4 (16,222 / 19,000 / 21,252 placed cells for 3 / 4 / 5) | | runs/lane_03_fir_taps.rst |
 | coverage | 90% of lines and branches | 100% lines, 100% branches (lane RTL, lane bench) | 99.8% lines, 99.6% branches (both levels' RTL, top bench) | sign-off coverage |
 | mutants | 85% / 70% | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
@@ -60,10 +60,11 @@ uncertainty.
 Both levels are signed off by the sign-off command, and `signoff/pending` lists
 no open item. What stays short of the plan or was not run:
 
-- Placed cells: 99,484 in all against the planned about 84,500, with 20,737 a
-  lane (hold buffers from a 0.15 ns margin and 88 SRAM antenna diodes included)
-  and 16,536 instances in the top (the lanes, SRAMs and antenna diodes
-  counted).
+- Placed cells: 99,478 standard cells in all against the planned about 84,500,
+  with 20,737 a lane and 16,530 in the top's own logic. The specification's
+  section Sizing now gives the built figures by origin (`make cell-counts`) and
+  names the cells that serve no check as the next recovery: by an estimate, 522
+  of the lane's 656 hold cells, and tie cells shared between nearby pins.
 - Not run: the kit's metal density rules, which the sign-off configurations do
   not turn on because neither level draws metal fill, and the kit's extra DRC
   rules on the top, which its configuration leaves out as at a release of over
@@ -116,6 +117,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the clock-trunk report of both levels under `build/handoff/` |
 | `make checks-cases` | each of the project's own checks on its bad input |
+| `make cell-counts` | each level's final cells by the flow step that added them, under `build/checks/cell_counts/` |
 
 `build/` is expected to be a link to a folder outside the checkout (for example
 `/var/cache/tep/build`); every generated file goes there.
