@@ -805,7 +805,8 @@ report of the top gives 16,536 instances, because it counts the four lanes and
 the two SRAMs as well.
 
 ``make cell-counts`` sorts every instance of each level's final database by the
-step that added it (``scripts/count_cells.py``) and writes the tables below. An
+step that added it (``scripts/count_cells.py``) and writes the tables below,
+here from the databases of lane run 12 and top run 12. An
 instance that no rule names fails the count.
 
 .. list-table:: Lane cells by origin
@@ -969,7 +970,7 @@ Some of these cells serve no function that a check needs, and they are the next
 area to recover:
 
 - Hold cells beyond the hold limit. By an estimate on the final lane with
-  sign-off's parasitics, 522 of the lane's 656 hold cells could go with hold
+  sign-off's parasitics (``runs/sizing_as_built.rst``), 522 of the lane's 656 hold cells could go with hold
   still met at every corner in both modes (393 with 50 ps kept in hand). The
   estimate sets the removed cells' delays to zero in static timing and leaves out
   the load changes. The top's hold cells have not been analysed.
