@@ -270,13 +270,24 @@ with the reference model (Kostanay-TEP verification, section Bench structure).
        first enabled sample after a disabled one starts from cleared history. A
        channel clock stops only when every sample in its pipeline is disabled,
        and the ring and the output registers keep their clock.
-     - Partly covered. The bench's ``lane_enable`` run toggles LANE_EN for one, two
-       and all four lanes during traffic, including off and on inside one gap right
-       after a pulse with every history live, and compares frames, ring VALID bits
-       and header LANE_EN with the per-sample model. Because the bridge timing
-       leaves the landing cycle of a CTRL write free within 64 cycles, every toggle
-       falls where the lane is at rest or its samples are invalid. Not covered yet:
-       a toggle at each phase against a live pulse.
+     - The bench's ``lane_enable`` run toggles LANE_EN for one, two and all four
+       lanes during traffic, including off and on inside one gap right after a
+       pulse with every history live. Its second part times the CTRL writes to
+       the sample, repeating a sample that changes no state until each
+       write lands where the model put it. All four lanes are turned off 1, 2 or 3
+       samples after the peak sample of a pulse (at 2 with the peak in the lane's
+       output register), and on again at 17 phases of a fresh five-sample pulse,
+       with the first enabled sample from two samples before its onset to 14
+       samples after it. In 12 of them disabled pulse samples are still in L0 to
+       L8 ahead of the first enabled sample. An event covers every landing, and
+       the run compares frames, ring VALID bits and header LANE_EN with the
+       per-sample model. With the first enabled sample not clearing history, or
+       the capture register masking with the register's LANE_EN in place of the
+       carried bit, or a channel clock stopped one stage early, in copies of the
+       RTL outside the repository, the run fails (221, 68 and 17 errors); the
+       first part alone misses the last two. Not covered: a toggle of one lane
+       while another enabled lane carries a pulse at the landing, because the
+       held sample needs every enabled lane at rest.
    * - R5
      - The sample-to-frame latency exceeds the specification's 16 cycles when
        ``smp_valid`` has gaps. With sample s valid, s+1 to s+3 invalid and s+4

@@ -36,7 +36,8 @@ guessing:
   ``ro_ready`` low from the run start the two bounds are equal, which is how the
   ``readout`` run places accepts exactly at the edge of the free-row rule.
 - A CTRL, TRG_LATENCY, PRE_SAMPLES or WINDOW write made during a stream lands
-  somewhere in the 64 cycles after the bench issues it.
+  somewhere in the 64 cycles after the bench issues it, unless it is a timed
+  write (section Vectors).
 - The idle cycles between two streams are not counted, so no event window may
   reach back across the start of its stream, and valid samples after such a pause
   in a run are refused unless FILL_LENGTH is 1.
@@ -46,7 +47,8 @@ ranges do not fix, for example an accept whose DROP_FULL decision depends on the
 readout speed. Accepts are only placed where the outcome is certain, so the
 expected data never depends on clock-domain timing. A lane whose enable changes
 during a stream must be at rest over that window (every state 0 and x = 0), or
-the samples there must be invalid, and no event window may cover it.
+the samples there must be invalid, and no event window may cover it. A timed
+write lifts that rule, because it lands on a known sample.
 
 ``model/test_model.py`` checks the model against the worked examples of the
 documents (truncation toward zero with p = 480/512, FIR rounding, the gain-switch
@@ -76,12 +78,13 @@ that names the command that wrote it:
    * - ``NAME.cmd``
      - one 192-bit command a line: register accesses, streams, resets, drains
    * - ``NAME.stim``
-     - one stream cycle a line: ``ro_ready``, ``trg_accept``, ``smp_valid``, ``smp_data``
+     - one stream cycle a line: ``ro_ready``, ``trg_accept``, ``smp_valid``, ``smp_data``,
+       and two flags, one for a held sample and one for a marked accept
    * - ``NAME.frame``
      - the expected frame of every valid stream sample, in order
    * - ``NAME.word``
-     - the expected readout words, with flags for the two header words and for the
-       first event of a run
+     - the expected readout words, with flags for the two header words, for the
+       first event of a run and for the header of a marked event
 
 They are rewritten by::
 
@@ -97,6 +100,22 @@ continuations one after the other, and the bench plays the one that matches the
 value it read back and skips the commands, stream cycles, frames and words of the
 other. Both continuations must leave the model in the same state, apart from the
 run's counters, which the next run start clears.
+
+A timed write makes the landing of a CTRL write exact, so that LANE_EN can change
+against a live pulse. It starts on an ``hclk`` edge of one fixed phase against
+``clk``, and such a write always takes the same number of ``clk`` cycles to land.
+The bench learns that number from a first, calibration write that sets RUN: the
+TIME of the next event gives the cycle in which RUN rose. The stream marks the
+sample just ahead of each timed write's landing as held, and the bench repeats it
+until the write has landed exactly where the model put it. The generator only
+holds a sample that leaves every state, frame and ring word as it was
+(FILL_LENGTH 1, no accept, every enabled lane at rest with x = 0). Because the
+repeats add cycles that the model does not count, accepts after them are marked,
+and the bench takes the held and idle cycles out of the TIME of a marked event.
+The model applies a timed write at its landing sample, one cycle after the
+register changes, so an accept in the cycle just before a landing would expect
+the old LANE_EN in its header; the generator keeps accepts at least three cycles
+from a landing rather than model that cycle.
 
 Bench structure
 ---------------
@@ -125,7 +144,9 @@ A command interpreter plays ``NAME.cmd``. Around it sit these parts:
        checked, IDLE and BUSY transfers, unselected transfers, and a second slave
        on the bus that holds HREADY low ahead of our address phase
    * - sample and accept driver
-     - plays ``NAME.stim`` without gaps during a stream, and zeros in between
+     - plays ``NAME.stim`` without gaps during a stream, and zeros in between;
+       repeats a held sample until its timed write lands, and queues a frame for
+       each repeat
    * - frame checker
      - every valid sample queues its frame for exactly 14 cycles later; a missing,
        late, extra or different frame fails
@@ -261,7 +282,27 @@ of the twelve add up to 8.5 s on a loaded machine, the longest being ``resets``,
        so that a missed clear changes the frames. While a single lane is off, one
        of its baseline words is rewritten and read back during the traffic, and
        the samples at that position use the new word once the lane is on again.
-       Frames, ring VALID bits and header LANE_EN against the model
+       A second part toggles LANE_EN against live pulses at chosen samples, with
+       FILL_LENGTH = 1 and continuous valid samples. It starts with a CTRL write
+       that sets RUN on an ``hclk`` edge about 4.5 ns after a ``clk`` edge, so that
+       the bridge's request, two ``hclk`` edges later, falls mid-way between
+       ``clk`` edges. The TIME of the next event tells the bench how many ``clk``
+       cycles such a write takes (13 in RTL), taking RUN and LANE_EN of one CTRL
+       write to change in the same cycle. Every later CTRL write starts on the
+       same phase while the bench repeats a marked sample, as often as needed for
+       the new LANE_EN to reach exactly the sample that the model chose. The
+       marked sample has every enabled lane at rest with x = 0, so its repeats
+       give identical frames and ring words. Marked accepts let the bench take the
+       repeated and idle cycles out of TIME, and no event reads across a repeat.
+       In each of 17 trials all four lanes are turned off 1, 2 or 3 samples after
+       the peak sample of a pulse (at 2 the lane's output register holds the
+       peak, which the generator checks), then on again with the first enabled
+       sample anywhere from two samples before the onset of a fresh five-sample
+       pulse to 14 samples after it. Each lane is at its own phase in a trial and
+       meets all 17 over the run, 12 of them with disabled pulse samples still in
+       L0 to L8 ahead of the first enabled one. An event covers each landing, so
+       a landing one cycle early or late changes its ring VALID bits. Frames, ring
+       VALID bits and header LANE_EN against the model
    * - ``fill_start``
      - position 0 while RUN is 0, the first valid sample after RUN rises is
        position 0, invalid cycles advance the position, restart of a run,
@@ -374,18 +415,15 @@ output:
 
 The lane is tested where it stands in this bench, and
 ``signoff run signoff/tep_lane.toml --only mutants`` draws its mutants in the lane's
-modules, so a mutant is present in all four lanes at once. It runs the bench with
-the runs that ``designs/tep_lane.json`` lists, and that file names only
-``workload``. With that one run the draw gives 23 of 30 over all modules and 13 of
-20 in control logic, below both bars, which is why the two rows stand in
-``signoff/pending``. With the twelve runs of ``design.json`` in a copy of that file
-the same draw gives 29 of 30 and 19 of 20. The survivors of the one run sit in
-parts that only the other runs reach (x and y saturation, negative taps,
-thresholds, page read-back, baseline access, ``smp_valid`` gaps and lane enable
-toggles). The threshold steps, the pole limits on every page and the baseline
-accesses described under Runs were added for these parts.
+modules, so a mutant is present in all four lanes at once. ``designs/tep_lane.json``
+lists the same twelve runs as ``design.json``. The draw gives 29 of 30 over all
+modules and 19 of 20 in control logic, and coverage of the lane's RTL is 100% of
+lines and of branches. These figures, and the top's above, come from
+``--only coverage,mutants`` runs on the RTL of the release candidate, with the
+second part of ``lane_enable`` in place; they equal those of lane run 12 and top
+run 12, so the new part caught no survivor of either draw.
 
-The two survivors with the twelve runs change no output of the top under any input
+The two survivors change no output of the top under any input
 that the documents allow:
 
 .. list-table::

@@ -35,6 +35,7 @@ OP_BRANCH = 0x20
 OP_JUMP = 0x21
 OP_RD_RST = 0x22
 OP_BOTH_RELEASE = 0x23
+OP_TIMED = 0x40
 OP_END = 0xFF
 
 FLAG_ERROR = 0x01
@@ -52,6 +53,10 @@ FLAG_LAST = 0x02
 WORD_HEADER_0 = 1
 WORD_HEADER_1 = 2
 WORD_RUN_FIRST = 4
+WORD_MARKED = 8
+
+STIM_HOLD = 1 << 105
+STIM_MARKED = 1 << 108
 
 RESET_NS = 100.0
 
@@ -84,6 +89,14 @@ class Scenario:
         self.frames = []
         self.stream = None
         self.background = []
+        # Timed writes: bench-held samples, the landings they wait for, and accepts taken in this stream
+        # Header words from this index on belong to marked events
+        self.marked = False
+        self.marked_from = None
+        self.holds = []
+        self.landings = {}
+        self.landed = []
+        self.taken = []
 
     # Records
 
@@ -193,17 +206,80 @@ class Scenario:
             raise ScenarioError("stream already open")
         self.stream = []
         self.background = []
+        self.holds = []
+        self.landed = []
+        self.taken = []
         self.model.begin_stream()
 
     def stream_cycle(self):
         return len(self.stream)
 
-    def cycle(self, valid=0, data=0, accept=0, ready=1):
-        frame = self.model.step(valid, data, accept, ready)
-        self.stream.append((ready, accept, valid, data))
+    def cycle(self, valid=0, data=0, accept=0, ready=1, hold=False):
+        model = self.model
+        index = self.stream_cycle()
+        if index in self.landings:
+            address, value = self.landings.pop(index)
+            if model.write(address, value):
+                raise ScenarioError(f"timed write of {value:#x} to {address:#x} is refused")
+            self.landed.append(index)
+        if hold:
+            self.check_hold(valid, data, accept)
+        frame = model.step(valid, data, accept, ready)
+        marks = STIM_HOLD if hold else 0
+        if accept and model.last_accept == model.now - 1:
+            self.taken.append((index, model.trg_latency + model.pre_samples, model.window))
+            if self.marked:
+                marks |= STIM_MARKED
+        if hold and valid and frame != tm.frame_word(0, [0] * 8, [False] * 8):
+            raise ScenarioError(f"held sample at stream cycle {index} has a frame with energy or a peak")
+        self.stream.append((ready, accept, valid, data, marks))
         if frame is not None:
             self.frames.append(frame)
         return frame
+
+    def check_hold(self, valid, data, accept):
+        """The bench repeats a held sample until its timed write lands, so each copy must leave every
+        state, frame and ring word as it was: FILL_LENGTH 1, no accept, enabled lanes at rest."""
+        model = self.model
+        if model.fill_length != 1 or accept:
+            raise ScenarioError("a held sample needs FILL_LENGTH 1 and no accept")
+        self.holds.append(self.stream_cycle())
+        if valid:
+            channels = tm.unpack_samples(data)
+            for k in range(4):
+                if model.lane_en >> k & 1:
+                    model.check_quiet(k, channels[2 * k:2 * k + 2], 0)
+
+    def timed_write(self, address, data, offset):
+        """A write that the bench starts while it holds the coming stream cycle, and times so that the
+        sample offset cycles after the held one is the first to carry the new value."""
+        index = self.stream_cycle()
+        self.landings[index + offset] = (address, data)
+        self.command(OP_BACKGROUND | OP_TIMED | OP_WRITE, 2 << 4, address, data, arg=offset, at=index)
+        return index + offset
+
+    def calibration_write(self, address, data):
+        """A write on the hclk phase of the timed writes, from which the bench learns their landing."""
+        if self.model.write(address, data):
+            raise ScenarioError("calibration write is refused")
+        self.command(OP_TIMED | OP_WRITE, 2 << 4, address, data)
+        self.blocking_time()
+
+    def check_holds(self):
+        """The held cycles shift everything after them, so no event may read across a hold or decide
+        its accept next to a landing."""
+        for index, depth, window in self.taken:
+            first = index - depth
+            for hold in self.holds:
+                if first < hold <= max(index, first + window - 1):
+                    raise ScenarioError(f"event accepted at stream cycle {index} reads across the hold at {hold}")
+            # The model applies the write at its landing sample, a cycle after the register changes, so
+            # an accept just before it would get another header LANE_EN
+            for landing in self.landed:
+                if abs(index - landing) <= 2:
+                    raise ScenarioError(f"accept at stream cycle {index} is next to the landing at {landing}")
+        for landing in self.landings:
+            raise ScenarioError(f"timed write landing at stream cycle {landing} is beyond the stream")
 
     def idle_cycles(self, count, ready=1):
         for _ in range(count):
@@ -229,8 +305,9 @@ class Scenario:
         while self.model.pending:
             self.cycle()
         self.idle_cycles(tail)
-        for ready, accept, valid, data in self.stream:
-            self.stim.append(ready << 107 | accept << 106 | valid << 104 | data)
+        self.check_holds()
+        for ready, accept, valid, data, marks in self.stream:
+            self.stim.append(marks | ready << 107 | accept << 106 | valid << 104 | data)
         self.commands.extend(self.background)
         flags = FLAG_POSITION_FREE if position_free else 0
         self.commands.append((OP_STREAM, flags, 0, 0, self.model.fill_length, 0, len(self.stream), 0))
@@ -333,6 +410,14 @@ class Scenario:
 
     # Output
 
+    def start_marking(self):
+        """From here on accepts are marked, and so are the headers of their events."""
+        self.marked = True
+        self.marked_from = len(self.model.words)
+
+    def word_marked(self, index, kind):
+        return self.marked_from is not None and index >= self.marked_from and kind & WORD_HEADER_1
+
     def write_files(self, folder, header):
         os.makedirs(folder, exist_ok=True)
         outputs = {
@@ -340,7 +425,8 @@ class Scenario:
                     for r in self.commands],
             "stim": [f"{word:027x}" for word in self.stim],
             "frame": [f"{word:028x}" for word in self.frames],
-            "word": [f"{kind:01x}{word:016x}" for kind, word in self.model.words],
+            "word": [f"{kind | (WORD_MARKED if self.word_marked(index, kind) else 0):01x}{word:016x}"
+                     for index, (kind, word) in enumerate(self.model.words)],
         }
         for suffix, lines in outputs.items():
             with open(os.path.join(folder, f"{self.name}.{suffix}"), "w") as handle:
@@ -1578,6 +1664,9 @@ def run_lane_enable(seed=19):
     sc.drain()
     sc.read_counters()
     sc.stop_run()
+
+    # Toggles against live pulses, each landing at a sample that the bench waits for
+    reenable_trials(sc)
     sc.end()
     return sc
 
@@ -1592,6 +1681,135 @@ def check_live(lane, number):
         if not live:
             raise ScenarioError(f"lane {number} channel {j} is not live before its enable toggles "
                                 f"(x {channel.x_prev}, y {channel.y_history}, f {channel.f_prev}, {channel.f_prev2})")
+
+
+# Pulse of the timed enable run, as shares of its amplitude
+REENABLE_PULSE = (0.45, 1.0, 0.7, 0.35, 0.12)
+
+# Largest number of samples between a held sample and its landing. The bench needs the landing at
+# least this many cycles after the hclk edge that starts the write.
+TIMED_OFFSET_MAX = 8
+
+
+def pulse_sample(model, channel, level):
+    """Sample at level above the baseline of position 0, in low gain where high gain overflows."""
+    lane, j = divmod(channel, 2)
+    pages = model.lanes[lane].pages
+    base = channel_baseline(model, channel, 0)
+    if level == 0:
+        return at_rest(pages[2 * j].pedestal, base)
+    high = pages[2 * j].pedestal + base + level
+    if high <= 4095:
+        return 0, high
+    return 1, min(4095, pages[2 * j + 1].pedestal + round((base + level) / (1 << pages[2 * j + 1].shift)))
+
+
+def peak_offset(model, channel, amplitude):
+    """Samples from a pulse's onset to the sample at which the channel's peak finder fires, from rest."""
+    number, j = divmod(channel, 2)
+    lane = copy.deepcopy(model.lanes[number])
+    for state in lane.channels:
+        state.clear()
+    levels = [round(amplitude * share) for share in REENABLE_PULSE] + [0] * 12
+    for index, level in enumerate(levels):
+        samples = [pulse_sample(model, 2 * number + i, level if i == j else 0) for i in range(2)]
+        if lane.process(samples, 0)[j][1]:
+            return index - 1
+    raise ScenarioError(f"a pulse of {amplitude} gives no peak on channel {channel}")
+
+
+def lanes_at_rest(model):
+    return all(not any((channel.x_prev, channel.y_prev, channel.f_prev, channel.f_prev2, *channel.y_history))
+               for k, lane in enumerate(model.lanes) if model.lane_en >> k & 1 for channel in lane.channels)
+
+
+def reenable_trials(sc):
+    """Lanes turned off behind a peak and on again at every phase of a live pulse, on timed writes."""
+    sc.start_marking()
+    rng = sc.rng
+    latency, pre, window = 12, 4, 24
+    sc.set_timing(fill_length=1, latency=latency, pre=pre, window=window)
+    for lane in range(4):
+        realistic_pages(sc, lane, rng)
+        sc.set_baselines(lane, random_baselines(rng, 1, 30))
+    sc.write(tm.ADDR_CTRL, 0xF0)
+    sc.calibration_write(tm.ADDR_CTRL, 0xF1)
+    levels = {}
+
+    def add_pulse(channel, onset, amplitude):
+        for offset, share in enumerate(REENABLE_PULSE):
+            key = (onset + offset, channel)
+            levels[key] = levels.get(key, 0) + round(amplitude * share)
+
+    def step(accept=0, hold=False):
+        index = sc.stream_cycle()
+        channels = [pulse_sample(sc.model, c, levels.pop((index, c), 0)) for c in range(8)]
+        if accept and sc.try_accept() != "accepted":
+            raise ScenarioError(f"accept at stream cycle {index} may not be taken")
+        sc.cycle(1, pack_samples(channels), accept, 1, hold)
+
+    def settle():
+        while not lanes_at_rest(sc.model) or any(key[0] >= sc.stream_cycle() for key in levels):
+            step()
+
+    # While the ring fills, a few pulses on every channel. The first event tells the bench where
+    # the calibration write landed.
+    sc.begin_stream()
+    for _ in range(8):
+        for c in range(8):
+            add_pulse(c, sc.stream_cycle() + rng.randint(2, 20), rng.randint(300, 3000))
+        for _ in range(34):
+            step()
+    while sc.try_accept() != "accepted":
+        step()
+    step(accept=1)
+    for _ in range(window):
+        step()
+
+    # Each trial turns all four lanes off on a timed write, each lane 1, 2 or 3 samples after its
+    # peak sample, and on again on a second timed write at its own phase of a fresh pulse, from two
+    # samples before the onset to 14 samples after it. Over the trials every lane meets every phase
+    # once. An event covers each landing.
+    phases = list(range(-2, len(REENABLE_PULSE) + 10))
+    enable_offset = 6
+    for trial in range(len(phases)):
+        if trial and trial % 4 == 0:
+            sc.end_stream()
+            sc.drain()
+            sc.begin_stream()
+        settle()
+        step()
+        step()
+        disable_hold = sc.stream_cycle()
+        enable_hold = disable_hold + window + 2
+        amplitudes = [rng.randint(1000, 4500) for _ in range(8)]
+        after_peak = [1 + (trial + k) % 3 for k in range(4)]
+        leads = [after_peak[k] + peak_offset(sc.model, 2 * k, amplitudes[2 * k]) for k in range(4)]
+        disable_offset = max(leads) + 1
+        if disable_offset > TIMED_OFFSET_MAX:
+            raise ScenarioError(f"trial {trial}: the disable lands {disable_offset} samples after its hold")
+        disable = disable_hold + disable_offset
+        enable = enable_hold + enable_offset
+        for c in range(8):
+            add_pulse(c, disable - leads[c // 2], amplitudes[c])
+            add_pulse(c, enable - phases[(trial + 4 * (c // 2)) % len(phases)], rng.randint(1000, 4500))
+        accepts = (disable_hold + 1 + pre + latency, enable_hold + 1 + pre + latency)
+        while sc.stream_cycle() < enable_hold + window:
+            index = sc.stream_cycle()
+            if index == disable_hold:
+                sc.timed_write(tm.ADDR_CTRL, 0x01, disable_offset)
+            if index == enable_hold:
+                sc.timed_write(tm.ADDR_CTRL, 0xF1, enable_offset)
+            step(1 if index in accepts else 0, index in (disable_hold, enable_hold))
+            if index == disable - 1:
+                for k in range(4):
+                    if after_peak[k] == 2 and not sc.model.last_peaks[2 * k]:
+                        raise ScenarioError(f"trial {trial}: lane {k} holds no peak when it is turned off")
+    settle()
+    sc.end_stream()
+    sc.drain()
+    sc.read_counters()
+    sc.stop_run()
 
 
 def run_fill_start(seed=20):

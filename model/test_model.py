@@ -180,5 +180,51 @@ class Scenarios(unittest.TestCase):
         tv.check_live(lane, 0)
 
 
+class TimedWrites(unittest.TestCase):
+
+    def started(self):
+        scenario = tv.Scenario("check", 1)
+        scenario.write(tm.ADDR_FILL_LENGTH, 1)
+        for lane in range(4):
+            scenario.set_baselines(lane, [0])
+            scenario.set_page(lane, 0, taps=(256, 0, 0, 0))
+        scenario.write(tm.ADDR_CTRL, 0xF0)
+        scenario.calibration_write(tm.ADDR_CTRL, 0xF1)
+        scenario.begin_stream()
+        return scenario
+
+    def test_held_sample_needs_enabled_lanes_at_rest(self):
+        # A repeat of the held sample would move a live history
+        scenario = self.started()
+        scenario.cycle(1, tm.pack_samples([(0, 900)] * 8))
+        scenario.timed_write(tm.ADDR_CTRL, 0x01, 4)
+        with self.assertRaises(tm.ScenarioError):
+            scenario.cycle(1, 0, hold=True)
+
+    def test_event_must_not_read_across_a_hold(self):
+        # With TRG_LATENCY 128 and PRE_SAMPLES 4 the window starts 132 cycles before the accept
+        scenario = self.started()
+        for _ in range(300):
+            scenario.cycle(1, 0)
+        scenario.timed_write(tm.ADDR_CTRL, 0x01, 3)
+        scenario.cycle(1, 0, hold=True)
+        for _ in range(6):
+            scenario.cycle(1, 0)
+        self.assertEqual(scenario.try_accept(), "accepted")
+        scenario.cycle(1, 0, accept=1)
+        with self.assertRaises(tm.ScenarioError):
+            scenario.end_stream()
+
+    def test_timed_write_lands_on_its_sample(self):
+        scenario = self.started()
+        scenario.cycle(1, 0)
+        landing = scenario.timed_write(tm.ADDR_CTRL, 0x01, 3)
+        scenario.cycle(1, 0, hold=True)
+        while scenario.stream_cycle() <= landing:
+            scenario.cycle(1, 0)
+        enables = [scenario.model.history[cycle][2] for cycle in range(landing - 1, landing + 1)]
+        self.assertEqual(enables, [0xF, 0x0])
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -24,6 +24,7 @@ module tep_tb;
   localparam int OP_JUMP = 8'h21;
   localparam int OP_RD_RST = 8'h22;
   localparam int OP_BOTH_RELEASE = 8'h23;
+  localparam int OP_TIMED = 8'h40;
   localparam int OP_END = 8'hFF;
 
   localparam int CMD_MAX = 8192;
@@ -114,7 +115,7 @@ module tep_tb;
 
   // Vectors
   logic [191:0] cmd_mem [CMD_MAX];
-  logic [107:0] stim_mem [STIM_MAX];
+  logic [108:0] stim_mem [STIM_MAX];
   logic [111:0] frame_mem [FRAME_MAX];
   logic [67:0] word_mem [WORD_MAX];
 
@@ -160,6 +161,7 @@ module tep_tb;
 
   // Cycle count and stream state (all changed on clk rising edges)
   int cycle = 0;
+  realtime clk_rise_time = 0;
   int stream_remaining = 0;
   int stream_index = 0;
   int stream_start_cycle = 0;
@@ -167,6 +169,28 @@ module tep_tb;
   int frame_pointer = 0;
   int last_valid_cycle = -1;
   int reset_ignore_until = -1;
+
+  // Held samples. A stream cycle marked so is repeated until its timed write releases it, and the
+  // repeats are not counted as stream cycles.
+  bit hold_active = 1'b0;
+  int hold_index = -1;
+  int hold_release = -1;
+  int holds_done = 0;
+  int hold_cycles = 0;
+  int counted_cycles = 0;
+
+  // Landing of timed writes, in clk cycles from the hclk edge that starts them to the first sample
+  // that carries the new LANE_EN, learnt from the first event after the calibration write
+  int landing_offset = -1;
+  int calibration_cycle = -1;
+
+  // Marked accepts: their cycle and the cycles outside counted stream cycles up to then, for TIME
+  typedef struct {
+    int at;
+    int uncounted;
+  } accept_mark_t;
+
+  accept_mark_t accept_marks[$];
 
   // Streams whose run starts while samples stay valid: POSITION is checked only for its steps
   bit stream_position_free = 1'b0;
@@ -274,8 +298,10 @@ module tep_tb;
 
   // Stimulus, just after every clk rising edge
   always @(posedge clk) begin
-    logic [107:0] stim;
+    logic [108:0] stim;
+    bit repeat_hold;
     cycle = cycle + 1;
+    clk_rise_time = $realtime;
     #(DRIVE_DELAY);
     pt_in <= {$urandom, $urandom, $urandom, $urandom};
     if (stream_remaining > 0) begin
@@ -291,8 +317,15 @@ module tep_tb;
           join_none
         end
       end
-      stim = stim_mem[stim_pointer];
-      stim_pointer++;
+      repeat_hold = hold_active && (hold_release < 0 || int'(cycle) <= hold_release);
+      if (repeat_hold) begin
+        stim = stim_mem[stim_pointer - 1];
+        hold_cycles++;
+      end else begin
+        hold_active = 1'b0;
+        stim = stim_mem[stim_pointer];
+        stim_pointer++;
+      end
       smp_data <= stim[103:0];
       smp_valid <= stim[104];
       trg_accept <= stim[106];
@@ -300,7 +333,7 @@ module tep_tb;
       if (stim[104] && int'(cycle) >= reset_ignore_until && rst_n) begin
         frame_entry_t entry;
         entry.due = cycle + FRAME_LATENCY;
-        entry.data = frame_mem[frame_pointer];
+        entry.data = frame_mem[repeat_hold ? frame_pointer - 1 : frame_pointer];
         entry.optional = 1'b0;
         // The first frame reports a sample from before the stream, whose position is known
         entry.position_free = stream_position_free && first_valid_index >= 0;
@@ -308,19 +341,31 @@ module tep_tb;
           first_valid_index = stream_index;
         entry.evaluated_cycle = last_valid_cycle;
         frame_queue.push_back(entry);
-        frame_pointer++;
+        if (!repeat_hold)
+          frame_pointer++;
         last_valid_cycle = cycle;
       end
-      if (figures_wanted && stream_index == figure_start_index) begin
-        figure_start = cycle + FRAME_LATENCY;
-        figure_end = 32'h7FFF_FFFF;
+      // A repeat of a held sample is not a stream cycle
+      if (!repeat_hold) begin
+        if (stim[108])
+          accept_marks.push_back('{at: cycle, uncounted: cycle - counted_cycles});
+        if (stim[105]) begin
+          hold_active = 1'b1;
+          hold_index = stream_index;
+          hold_release = -1;
+        end
+        if (figures_wanted && stream_index == figure_start_index) begin
+          figure_start = cycle + FRAME_LATENCY;
+          figure_end = 32'h7FFF_FFFF;
+        end
+        if (figures_wanted && stream_index == figure_end_index) begin
+          figure_end = cycle + FRAME_LATENCY;
+          figures_wanted = 1'b0;
+        end
+        counted_cycles++;
+        stream_index++;
+        stream_remaining--;
       end
-      if (figures_wanted && stream_index == figure_end_index) begin
-        figure_end = cycle + FRAME_LATENCY;
-        figures_wanted = 1'b0;
-      end
-      stream_index++;
-      stream_remaining--;
     end else begin
       smp_data <= '0;
       smp_valid <= 1'b0;
@@ -429,10 +474,22 @@ module tep_tb;
         fail($sformatf("readout word %0d (header): got %016h expected %016h", word_index, word, expected[63:0]));
       got_time = {header_word[15:0], word[63:48]};
       want_time = {header_expect[15:0], expected[63:48]};
+      // The TIME of a marked event also counts the held and idle cycles before its accept
+      if (kind[3]) begin
+        if (accept_marks.size() == 0)
+          fail($sformatf("readout word %0d: event header without a marked accept", word_index));
+        else begin
+          accept_mark_t mark;
+          mark = accept_marks.pop_front();
+          if (calibration_cycle >= 0 && landing_offset < 0)
+            calibrate(mark.at - int'(got_time));
+          got_time = got_time - mark.uncounted;
+        end
+      end
       if (!have_offset) begin
         time_offset = got_time - want_time;
         have_offset = 1'b1;
-        if (time_offset > 32'd4000)
+        if (!kind[3] && time_offset > 32'd4000)
           fail($sformatf("readout word %0d: TIME %0d is %0d cycles from the run start the bench sees",
                          word_index, got_time, $signed(time_offset)));
       end else if (got_time - want_time != time_offset)
@@ -477,6 +534,17 @@ module tep_tb;
       end
     end
   end
+
+  // The run started in the cycle in which RUN rose, and the samples from the next cycle on carry
+  // the LANE_EN of the same write
+  function automatic void calibrate(input int run_start);
+    if (run_start <= calibration_cycle || run_start > calibration_cycle + BRIDGE_CYCLES) begin
+      fail($sformatf("calibration write started in cycle %0d, run start %0d", calibration_cycle, run_start));
+      return;
+    end
+    landing_offset = run_start + 1 - calibration_cycle;
+    $display("timed writes land %0d cycles after their hclk edge", landing_offset);
+  endfunction
 
   // AHB-Lite master: single transfers
   typedef struct {
@@ -982,6 +1050,68 @@ module tep_tb;
     set_rst_n(1'b1);
   endtask
 
+  // Timed writes start on an hclk edge chosen so that the request, which the bridge raises two
+  // hclk edges later, falls mid-way between clk rising edges. Every timed write then reaches the
+  // clk side on the same edge, in RTL and in netlists.
+  task automatic timed_edge();
+    real target;
+    real delta;
+    target = clk_period / 2.0 - 2.0 * HCLK_PERIOD;
+    while (target < 0.0)
+      target += clk_period;
+    forever begin
+      hclk_step();
+      delta = $realtime - DRIVE_DELAY - clk_rise_time;
+      if (delta > target - 0.25 && delta < target + 0.25)
+        break;
+    end
+  endtask
+
+  task automatic calibration_write(input logic [191:0] record);
+    ahb_result_t result;
+    timed_edge();
+    calibration_cycle = cycle;
+    landing_offset = -1;
+    ahb_record(record, "calibration write", 1'b1, result);
+  endtask
+
+  // Releases the held sample so that the write's first sample comes offset cycles after it
+  task automatic timed_write(input logic [191:0] record);
+    int at;
+    int offset;
+    int waited;
+    int landing;
+    ahb_result_t result;
+    at = int'(record[191:160]);
+    offset = int'(record[159:128]);
+    wait ((hold_active && hold_index == at) || stream_remaining == 0);
+    if (!(hold_active && hold_index == at)) begin
+      fail($sformatf("timed write 0x%04h: stream cycle %0d is not held", record[31:16], at));
+      return;
+    end
+    waited = 0;
+    while (landing_offset < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (landing_offset < 0) begin
+      fail("timed write before any calibration");
+      hold_release = cycle;
+      return;
+    end
+    timed_edge();
+    landing = cycle + landing_offset;
+    if (landing - offset < cycle) begin
+      fail($sformatf("timed write 0x%04h lands %0d cycles after its start, the vectors need %0d", record[31:16],
+                     landing_offset, offset));
+      hold_release = cycle;
+    end else
+      hold_release = landing - offset;
+    holds_done++;
+    ahb_transfer(1'b1, record[31:16], 3'd2, record[63:32], 1'b1, 0, 1'b1, result);
+    check_access(record, result, "timed write");
+  endtask
+
   // Background accesses during a stream
   logic [191:0] background_queue[$];
   logic [191:0] background_active[$];
@@ -994,6 +1124,10 @@ module tep_tb;
     at = int'(record[191:160]);
     wait (stream_index >= at || stream_remaining == 0);
     deadline = stream_start_cycle + at + BRIDGE_CYCLES;
+    if (record[7:0] == (OP_BACKGROUND | OP_TIMED | OP_WRITE)) begin
+      timed_write(record);
+      return;
+    end
     case (record[3:0])
       OP_WRITE, OP_READ: begin
         ahb_record(record, "background access", 1'b0, result);
@@ -1178,6 +1312,7 @@ module tep_tb;
         OP_RST_ACCESS: access_after_reset(record);
         OP_RD_RST: read_with_rst_n(record);
         OP_BOTH_RELEASE: both_release_write(record);
+        OP_TIMED | OP_WRITE: calibration_write(record);
         OP_BRANCH: begin
           if (!branch_outcome)
             skip_block(record, pc);
@@ -1201,6 +1336,8 @@ module tep_tb;
       fail($sformatf("readout ended at word %0d of %0d", word_index, words_total));
     if (frame_pointer != frames_total)
       fail($sformatf("%0d frames expected by the stream, %0d in the vectors", frame_pointer, frames_total));
+    if (accept_marks.size() != 0)
+      fail($sformatf("%0d marked accepts gave no event", accept_marks.size()));
 
     if (figure_end > 0) begin
       $display("FIGURE frames_per_cycle %0.3f", real'(figure_frames) / real'(figure_end - figure_start + 1));
@@ -1215,6 +1352,8 @@ module tep_tb;
       $display("reads cut by rst_n: %0d OKAY, %0d ERROR", reset_reads_okay, reset_reads_error);
     if (both_release_okay + both_release_error > 0)
       $display("writes after both resets: %0d OKAY, %0d ERROR", both_release_okay, both_release_error);
+    if (holds_done > 0)
+      $display("timed writes: %0d, with %0d held cycles", holds_done, hold_cycles);
     $display("run %s seed %0d: %0d clk cycles, %0d frames, %0d readout words, %0d errors", test_name, seed, cycle,
              frame_pointer, word_index, errors);
     if (errors == 0)
