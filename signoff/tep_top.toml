@@ -50,8 +50,10 @@ what = "unread_input"
 names = ["ahb_trans[0]"]
 reason = "the slave starts a transfer on NONSEQ and SEQ alike and ignores IDLE and BUSY alike, so HTRANS[0] carries nothing it needs"
 
-# The kit's extra DRC rules are left out, as at a release of over 10,000 cells,
-# to keep the top's run short. They have not been run on this layout.
+# The kit's extra DRC rules are left out, as the release bars leave them out at
+# this size. On the top they add well over half an hour, most of it in the
+# latch-up rules, which the deck runs flat on one thread. make top-drc-full
+# runs them (runs/top_13_full_drc.rst).
 [decks]
 extra_rules = false
 

@@ -224,6 +224,18 @@ top-picture: $(TOP_ECO_STAMP)
 	klayout -zz -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd out=$(TOP_WORK)/top_routed.png -rd width=800 \
 	  -r flow/tep_top/picture.py
 
+# The kit's full DRC deck, extra rules included, on the top's final GDS. The
+# sign-off configuration leaves the extra rules out because they take well over
+# half an hour here, so this copy of it turns them on and runs drc alone.
+TOP_FULL_DRC := $(BUILD)/signoff/tep_top_full_drc
+.PHONY: top-drc-full
+top-drc-full: $(TOP_ECO_STAMP)
+	mkdir -p $(dir $(TOP_FULL_DRC))
+	grep -q '^extra_rules = false$$' signoff/tep_top.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '/^include = /a name = "tep_top"' \
+	  signoff/tep_top.toml > $(TOP_FULL_DRC).toml
+	signoff run $(TOP_FULL_DRC).toml -j $(SIGNOFF_CORES) --only drc --out $(TOP_FULL_DRC)
+
 # Sign-off's early checks of the top's constraints, on the placed database
 top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/tep_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb
