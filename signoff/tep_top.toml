@@ -51,9 +51,10 @@ names = ["ahb_trans[0]"]
 reason = "the slave starts a transfer on NONSEQ and SEQ alike and ignores IDLE and BUSY alike, so HTRANS[0] carries nothing it needs"
 
 # The kit's extra DRC rules are left out, as the release bars leave them out at
-# this size. On the top they add well over half an hour, most of it in the
-# latch-up rules, which the deck runs flat on one thread. make top-drc-full
-# runs them (runs/top_13_full_drc.rst).
+# this size. On the top they take the drc check from about 13 to 38 minutes at
+# 6 threads, most of it in the latch-up rules, which the deck runs flat on one
+# thread. make top-drc-full runs them on the final GDS, where they found no
+# marker (runs/top_13_full_drc.rst).
 [decks]
 extra_rules = false
 

@@ -225,8 +225,8 @@ top-picture: $(TOP_ECO_STAMP)
 	  -r flow/tep_top/picture.py
 
 # The kit's full DRC deck, extra rules included, on the top's final GDS. The
-# sign-off configuration leaves the extra rules out because they take well over
-# half an hour here, so this copy of it turns them on and runs drc alone.
+# sign-off configuration leaves the extra rules out because they nearly triple
+# the top's drc time, so this copy of it turns them on and runs drc alone.
 TOP_FULL_DRC := $(BUILD)/signoff/tep_top_full_drc
 .PHONY: top-drc-full
 top-drc-full: $(TOP_ECO_STAMP)
