@@ -308,7 +308,10 @@ build/signoff/tep_top), each with its own target at each level
 (``check-clock-trunks``, ``check-clock-slew``, ``check-flat-timing``,
 ``check-topmetal2``, ``check-antenna-strict``, ``check-ir-sum``,
 ``check-scan-shift``, ``check-reset-x``) rather than in one ``make checks``,
-and ``make checks-cases`` ran on the bad inputs.
+and ``make checks-cases`` ran on the bad inputs. In the release run of commit
+bbb49ce, ``make signoff`` ran them again as ``make checks`` and ``make
+checks-cases`` on the rebuilt layouts, and every figure below came out the same
+(``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -370,9 +370,9 @@ fast_1p32V_m40C. The end-of-life library itself is made by
 ``scripts/derive_eol_library.py`` (``make eol``, into ``build/eol/``), which the
 chip can run on its own copy of the kit. The top's Liberty models are written
 with both clocks propagated through their built trees and with no driver, load or
-delay on any port, so that the chip's own slews and loads apply. ``make
-handoff`` last ran in a clean checkout of commit dd3304f, where it built every
-view above.
+delay on any port, so that the chip's own slews and loads apply. For release
+1.0, ``make handoff`` ran in a clean checkout of commit bbb49ce after ``make
+signoff`` and built every view above (``runs/release_1_0.rst``).
 
 The slow corner is the kit's slow library with every cell delay and output
 transition raised 6%, the SRAMs' slow views included. The chip must time the block

@@ -418,10 +418,10 @@ The lane is tested where it stands in this bench, and
 modules, so a mutant is present in all four lanes at once. ``designs/tep_lane.json``
 lists the same twelve runs as ``design.json``. The draw gives 29 of 30 over all
 modules and 19 of 20 in control logic, and coverage of the lane's RTL is 100% of
-lines and of branches. These figures, and the top's above, come from
-``--only coverage,mutants`` runs on the RTL of the release candidate, with the
-second part of ``lane_enable`` in place; they equal those of lane run 12 and top
-run 12, so the new part caught no survivor of either draw.
+lines and of branches. These figures, and the top's above, come from the
+release runs of commit bbb49ce (``runs/release_1_0.rst``), with the second part
+of ``lane_enable`` in place. They equal those of lane run 12 and top run 12, so
+the new part caught no survivor of either draw.
 
 The two survivors change no output of the top under any input
 that the documents allow:

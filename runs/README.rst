@@ -369,3 +369,23 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.049
      - 0
      - 0
+   * - `top 13 <top_13_full_drc.rst>`__
+     - the kit's extra DRC rules turned on, on top run 12's layout rebuilt from a72ba0f
+     - drc alone, PASS (862 rules)
+     - 16,536 instances
+     - 53.8%
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+   * - `release 1.0 <release_1_0.rst>`__
+     - commit bbb49ce from a clean checkout: make signoff, make handoff, both levels with ``--release``
+     - sign-off, PASS at both levels under the release bars
+     - lane 20,737 placed; top 16,536 instances
+     - 60.9% lane; 53.8% top
+     - +0.078 lane; +0.078 top
+     - 0
+     - +0.126 lane; +0.049 top
+     - 0
+     - 0

@@ -57,3 +57,7 @@ changes, and the release procedure runs it beside the release sign-off.
 
 Not checked: the kit's density rules, since the block draws no metal fill (the
 integration notes give this to the chip).
+
+The release run of commit bbb49ce ran ``make top-drc-full`` on its own rebuilt
+top GDS: 862 rules, no marker, 1537 s beside the top's release run
+(``runs/release_1_0.rst``).

@@ -13,19 +13,21 @@ SRAMs.
 
 ![The routed top: four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
-**Status:** both levels pass the sign-off command (SIGNOFF PASS on lane run 12 and
-top run 12), with the top built on the signed-off lane, and the project's own
-checks pass on both, the clock-trunk rule and the strict antenna deck included.
-`make signoff` passes end to end from a clean checkout.
-The table gives what has been measured and which run it comes from, and the
-open items follow it.
+**Status:** release 1.0 (commit bbb49ce) is signed off. From a clean checkout
+of it, `make signoff` passed all 10 steps, and the sign-off command gave SIGNOFF
+PASS at both levels under its release bars, with the top built on the
+signed-off lane. The project's own checks pass on both levels, the clock-trunk
+rule and the strict antenna deck included. The table gives what has been
+measured and which run it comes from, and the open items follow it.
 
 ## Targets and results
 
 Figures come from the sign-off command's runs named in the last column.
 "Lane run 12" is the lane's full sign-off on its final GDS, "top run 12" the
 top's full sign-off on its ECO layout, built on lane run 12's views; both were
-run with `--record` and stand in `runs/signoff.csv`. Each run has its record
+run with `--record` and stand in `runs/signoff.csv`. The release run of
+bbb49ce rebuilt both layouts from a clean checkout and gave the same figures
+(`runs/release_1_0.rst`). Each run has its record
 under `runs/`. The project's own checks ran on the same layouts. Slow-corner
 figures are on the derived end-of-life library with 5% OCV and 220 ps setup
 uncertainty.
@@ -46,7 +48,7 @@ uncertainty.
 | clock trunks on Metal4/Metal5 at double width | no wire off the rule beyond pin access | met: 0 of 195 trunk nets off the rule | met: 0 of 309 trunk nets off the rule | scripts/check_clock_trunks.py |
 | static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD, 0.052% VSS | 0.067% VDD, 0.120% VSS; with the lane 0.118% VDD, 0.173% VSS | sign-off ir, scripts/check_ir_sum.py |
 | layers | Metal1 to TopMetal1, no TopMetal2 | met (routing check, TopMetal2 check) | met (routing check, TopMetal2 check) | sign-off routing, scripts/check_topmetal2.py |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, antenna pass, strict deck 0 markers | 0 markers, LVS pass, antenna pass, strict deck 0 markers | sign-off, scripts/check_antenna_strict.py |
+| DRC, LVS, antennas | clean | 0 markers (862 rules, extra rules included), LVS pass, antenna pass, strict deck 0 markers | 0 markers (590 rules in sign-off; 862 with the extra rules in top run 13 and the release run), LVS pass, antenna pass, strict deck 0 markers | sign-off, `make top-drc-full`, scripts/check_antenna_strict.py |
 | outline | lane 1.5:1, top 2:1, channels at most 40 um | 1079.52 x 721.98 um (1.495) | 3704.16 x 1852.20 um (2.000), channel 14.88 um | scripts/check_floorplan.py |
 | starting utilization | 52% | 51.8% at the floorplan, 60.9% final | 52.0% at the floorplan, 53.8% final | flow reports, ECO database |
 | placed cells | about 84,500 in all (corrected to the built 99,478) | 20,737 a lane | 16,530 own; 99,478 with the four lanes | `make cell-counts` on the final databases |
@@ -55,40 +57,56 @@ uncertainty.
 | mutants | 85% / 70% | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
 | power, workload | | 26.6 mW | 139.0 mW (lanes included) | sign-off power |
 
+## Release 1.0
+
+Release 1.0 is commit bbb49ce. In a clean checkout of it, with `build/` empty,
+we ran `make signoff` (`LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`), then `make
+handoff TOP_LANE_STAGE=final`, then `signoff run signoff/tep_lane.toml
+--release` and `signoff run signoff/tep_top.toml --release`, and `make
+top-drc-full` beside the top's release run (`runs/release_1_0.rst`).
+
+- Signed off: both levels, SIGNOFF PASS under the release bars, with every own
+  check passing. `make signoff` passed all 10 of its steps in 2 h 20 min, with
+  the figures of lane run 12 and top run 12 in the table above.
+- Hand-off: `make handoff` puts each level's GDS, LEF, Liberty at three corners,
+  netlist, SPEF at three corners, SDC by mode and clock-trunk report under
+  `build/handoff/tep_lane/` and `build/handoff/tep_top/`, and the lane's
+  sign-off report beside them. The end-of-life library comes from
+  `scripts/derive_eol_library.py` (`make eol`). The integration document gives
+  the list, the corners and what the chip must do around the block.
+- What the release run checked: every check of the sign-off command at both
+  levels, with the kit's main DRC rules (590). The release bars leave the kit's
+  extra DRC rules out at this size; they ran on the same layouts in `make
+  signoff`'s lane sign-off and in `make top-drc-full` (862 rules, 0 markers at both levels).
+  The kit's density rules did not run, because the block draws no metal fill.
+
+Commits after bbb49ce change only the README, `doc/` and `runs/`.
+
 ## What is open
 
 Both levels are signed off by the sign-off command, and `signoff/pending` lists
 no open item. What stays short of the plan or was not run:
 
-- Placed cells: 99,478 standard cells in all against the planned about 84,500,
-  with 20,737 a lane and 16,530 in the top's own logic. The specification's
-  section Sizing now gives the built figures by origin (`make cell-counts`) and
-  names the cells that serve no check as the next recovery: by an estimate, 522
-  of the lane's 656 hold cells, and tie cells shared between nearby pins.
-- Not run: the kit's metal density rules, which the sign-off configurations do
-  not turn on because neither level draws metal fill, and the kit's extra DRC
-  rules on the top, which its configuration leaves out as at a release of over
-  10,000 cells.
+- Size: 99,478 standard cells in all against the planned about 84,500, with
+  20,737 a lane and 16,530 in the top's own logic. The specification's section
+  Sizing now gives the built figures by origin (`make cell-counts`) and names
+  the cells that serve no check as the next recovery: by an estimate, 522 of
+  the lane's 656 hold cells (`runs/sizing_as_built.rst`), and tie cells shared
+  between nearby pins.
+- Lane enable: the `lane_enable` run now toggles LANE_EN against live pulses at
+  every phase on timed writes (review table, row R4), but always for all four
+  lanes at once, since a held sample needs every enabled lane at rest. A toggle
+  of one lane while another lane carries a pulse at the landing is not covered.
+- Not run: the kit's metal density rules, since neither level draws metal fill
+  (the integration notes give fill and density to the chip).
 - The clock-trunk check took the pins' 2 um boxes one at a time until lane run
   12; it now takes them together, so that a wire between two abutting cells
   whose every point lies within 2 um of one of the two pins counts as pin
   access (doc/checks.rst, section Clock trunks). Under the old reading lane
   run 12 had one such net, `delaynet_24_clk` (2.9 um of Metal3).
-- The top's ECO stage now takes about 50 minutes at 8 threads (top run 12),
-  because each of its antenna rounds routes the whole layout again so that the
-  trunks keep to their guides.
-
-`make signoff` ran from a clean checkout of commit a72ba0f (the commit of lane
-run 12 and top run 12), at the thread counts of those runs (`LANE_CORES=6
-TOP_CORES=8 SIGNOFF_CORES=6`), and passed all 10 of its steps
-(`signoff: 10 steps passed`). It rebuilt both levels to GDS with the same
-figures as lane run 12 and top run 12 (lane setup +0.078 ns and hold
-+0.126 ns; the top's ECO with the same edits and second round; top setup
-+0.078 ns and hold +0.049 ns), SIGNOFF PASS at both levels, and every own check,
-bad input and floorplan check passed. In the same checkout, pulled to commit
-dd3304f, `make handoff TOP_LANE_STAGE=final` built both levels' views with
-their clock-trunk reports (0 of 195 and 0 of 309 trunk nets off the rule). It
-took about two and a half hours on this machine.
+- The top's ECO stage takes about 50 minutes at 8 threads, because each of its
+  antenna rounds routes the whole layout again so that the trunks keep to their
+  guides.
 
 ## RTL freeze
 
@@ -117,6 +135,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the clock-trunk report of both levels under `build/handoff/` |
 | `make checks-cases` | each of the project's own checks on its bad input |
+| `make top-drc-full` | the kit's full DRC deck, extra rules included, on the top's final GDS (about 40 minutes) |
 | `make cell-counts` | each level's final cells by the flow step that added them, under `build/checks/cell_counts/` |
 
 `build/` is expected to be a link to a folder outside the checkout (for example
