@@ -84,8 +84,13 @@ LANE_SYNTH_STAMP := $(STAMPS)/lane-synth-$(LANE_VARIANT)-$(LANE_SYNTH_HASH)
 LANE_FLOORPLAN_STAMP := $(STAMPS)/lane-floorplan-$(LANE_VARIANT)-$(LANE_FLOORPLAN_HASH)
 LANE_PLACE_STAMP := $(STAMPS)/lane-place-$(LANE_VARIANT)-$(LANE_PLACE_HASH)
 LANE_CTS_HASH := $(call content_hash,flow/common/post_cts.tcl,$(LANE_PLACE_HASH))
+# The lane's global-route stage runs on one thread. With six, its timing repair
+# wrote the same design in other bytes on every run (the same DEF and guides),
+# so that no two builds' 5_1_grt.odb agreed; with one, they do, and the DEF is
+# the same as with six (runs/repeatability.rst).
+LANE_GRT_CORES := 1
 LANE_GRT_HASH := $(call content_hash,flow/common/clock_trunks.tcl flow/tep_lane/route_prepare.tcl \
-  flow/common/trunk_pins.tcl flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH))
+  flow/common/trunk_pins.tcl flow/tep_lane/route_antennas.tcl,$(LANE_CTS_HASH) $(LANE_GRT_CORES))
 LANE_CTS_STAMP := $(STAMPS)/lane-cts-$(LANE_VARIANT)-$(LANE_CTS_HASH)
 LANE_GRT_STAMP := $(STAMPS)/lane-grt-$(LANE_VARIANT)-$(LANE_GRT_HASH)
 LANE_ROUTE_INPUTS := flow/common/trunk_route.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl
@@ -131,7 +136,7 @@ $(LANE_CTS_STAMP): $(LANE_PLACE_STAMP)
 
 $(LANE_GRT_STAMP): $(LANE_CTS_STAMP)
 	rm -f $(STAMPS)/lane-grt-$(LANE_VARIANT)-*
-	$(LANE_ORFS) do-5_1_grt
+	$(LANE_ORFS) NUM_CORES=$(LANE_GRT_CORES) do-5_1_grt
 	$(call lane_report,5_1_grt.odb,5_1_grt)
 	touch $@
 

@@ -14,10 +14,16 @@ set crossing_bound 7.27
 # no port budget of its own, since it is bounded here.
 set_input_delay {*}$main 0.0 [get_ports rst_n]
 set reset_bound [get_property [get_clocks clk] period]
+# The bound ends at the pins that check the reset: register inputs and the lanes'
+# reset pins. Without -to it would also end at leaves that check nothing: the
+# antenna diodes that the router adds on the reset nets, and the bypass mux input
+# that test_mode blocks. Their number follows the routing, and a rebuild whose
+# router placed one diode fewer counted one endpoint fewer.
+set reset_ends [concat [all_registers -data_pins] [get_pins {u_lane_*/rst_n}]]
 # Asynchronous assertion of the main reset, released through its synchronizer
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $reset_ends
 # Asynchronous assertion of the main reset, no hold relation to either clock
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $reset_ends
 
 # Bridge request, hclk to the clk synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_register_bridge.request$*}] -to [get_pins {u_register_bridge.u_request_sync.stage1$*/D}]

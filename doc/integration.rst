@@ -304,7 +304,10 @@ TopMetal2 over the block
   pin to every main-domain register, around its synchronizer, so a pulse on the
   pin would clear the chains in mid-shift. The block's constraints therefore
   check no hold time from ``rst_n`` in either mode (``set_false_path -hold -from
-  [get_ports rst_n]``) and bound only its setup to one period of ``clk``.
+  [get_ports rst_n]``) and bound only its setup to one period of ``clk``. Both
+  end at the pins that check the reset, register inputs and the lanes' reset
+  pins (``-to``), and not at the antenna diodes on the reset nets, whose number
+  follows the routing.
   ``rst_n`` may be pulsed between patterns, with ``scan_en`` at 0.
 
 Clock arrival at ``clk`` and ``hclk``

@@ -20,7 +20,7 @@ tep_top,bench_passthrough_cycles,2
 tep_top,cell_area_um2,319659
 tep_top,core_area_um2,6.73995e+06
 tep_top,die_area_um2,6.86085e+06
-tep_top,excepted_endpoints,1056
+tep_top,excepted_endpoints,1040
 tep_top,exceptions,12
 tep_top,hold_slack_ns,0.048789
 tep_top,max_delays_ns,64.5427
@@ -28,5 +28,5 @@ tep_top,period_ns,7.2727
 tep_top,power_mw,139.04
 tep_top,setup_slack_ns,0.078321
 tep_top,synth_cells,8203
-tep_top,timed_endpoints,12180
+tep_top,timed_endpoints,12172
 tep_top,wire_length_um,2.36681e+06

@@ -16,7 +16,8 @@ CHECK_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 CHECK_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: checks checks-cases check-clock-trunks check-clock-slew check-flat-timing \
-  check-topmetal2 check-antenna-strict check-ir-sum check-scan-shift check-reset-x cell-counts
+  check-topmetal2 check-antenna-strict check-ir-sum check-scan-shift check-reset-x cell-counts \
+  build-checksums
 
 # Every check runs, and the target fails at the end if any failed
 CHECK_TARGETS := check-clock-trunks check-clock-slew check-flat-timing check-topmetal2 \
@@ -105,6 +106,13 @@ cell-counts:
 	done; \
 	exit $$status
 
+# Checksums of this build's stage results, to compare with another build of the
+# same commit: python3 scripts/build_checksums.py compare LIST_A LIST_B
+# --build-a BUILD_A --build-b BUILD_B. It judges nothing on its own.
+build-checksums:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/build_checksums.py list --out $(CHECK_OUT)/build_checksums.txt
+
 # ---------------------------------------------------------------------------
 # Each check must fail on its bad inputs with the message given here
 
@@ -183,4 +191,13 @@ checks-cases:
 	$(call check_case,cell_counts_missing,$(CHECK_OPENROAD) scripts/count_cells.py --level tep_lane \
 	  --netlist $(CHECK_CASES)/cell_counts/no_such.v --report $(CHECK_OUT)/cases/cell_counts_missing.txt,\
 	  "CANNOT RUN: no synthesized netlist")
+	$(call check_case,build_checksums,python3 scripts/build_checksums.py compare \
+	  $(CHECK_CASES)/build_checksums/first.txt $(CHECK_CASES)/build_checksums/second.txt,\
+	  "DIFFERS  tep_top/results/ihp-sg13g2/tep_top/eco/6_final.v" "1 of 2 stage results differ")
+	$(call check_case,build_checksums_missing,python3 scripts/build_checksums.py compare \
+	  $(CHECK_CASES)/build_checksums/first.txt $(CHECK_CASES)/build_checksums/short.txt,\
+	  "MISSING  tep_top/results/ihp-sg13g2/tep_top/eco/6_final.v" "1 of 2 stage results differ")
+	$(call check_case,build_checksums_malformed,python3 scripts/build_checksums.py compare \
+	  $(CHECK_CASES)/build_checksums/first.txt $(CHECK_CASES)/build_checksums/malformed.txt,\
+	  "CANNOT RUN" "line 2: not a checksum line")
 	@echo "checks-cases: every check failed on its bad inputs"

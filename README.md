@@ -20,6 +20,15 @@ signed-off lane. The project's own checks pass on both levels, the clock-trunk
 rule and the strict antenna deck included. The table gives what has been
 measured and which run it comes from, and the open items follow it.
 
+A clean rebuild of release 1.0 on a second machine of the same kind failed the
+top's record check: `make signoff LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`
+rebuilt the lane to lane run 12's figures, but the top came out as another
+layout (setup +0.0791 ns against +0.0783, hold +0.0696 ns against +0.0488,
+12,179 timed endpoints against 12,180, 16,509 placed cells against 16,530), and
+its sign-off ended `fail excepted_endpoints: 1054, recorded as 1056`, SIGNOFF
+FAIL. Release 1.0 therefore repeats on this machine but not on that one. The
+cause and its fix are release 1.0.1's work (`runs/repeatability.rst`).
+
 ## Targets and results
 
 Figures come from the sign-off command's runs named in the last column.
