@@ -96,8 +96,9 @@ check-reset-x:
 	  || status=1; \
 	exit $$status
 
-# Cells of each level's final database by the step that added them. It holds
-# no specification limit, so the checks target does not run it.
+# Cells of each level's final database by the step that added them, with each
+# group's area and workload power (from the level's sign-off run, which must
+# have run). It holds no specification limit, so the checks target does not run it.
 cell-counts:
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -188,6 +189,10 @@ checks-cases:
 	  --netlist $(CHECK_CASES)/cell_counts/synthesized.v --report $(CHECK_OUT)/cases/cell_counts.txt,\
 	  "UNCLASSIFIED  spare_buffer_0  sg13g2_buf_1" "UNCLASSIFIED  stray_tie_0  sg13g2_tielo" \
 	  "2 of 8 instances unclassified")
+	$(call check_case,cell_counts_power,$(CHECK_OPENROAD) scripts/count_cells.py --level tep_lane \
+	  --def $(CHECK_CASES)/cell_counts/unclassified.def $(CHECK_LEFS) \
+	  --netlist $(CHECK_CASES)/cell_counts/synthesized.v --power $(CHECK_CASES)/cell_counts/bad_power.tsv \
+	  --report $(CHECK_OUT)/cases/cell_counts_power.txt,"CANNOT RUN" "does not start with the header")
 	$(call check_case,cell_counts_missing,$(CHECK_OPENROAD) scripts/count_cells.py --level tep_lane \
 	  --netlist $(CHECK_CASES)/cell_counts/no_such.v --report $(CHECK_OUT)/cases/cell_counts_missing.txt,\
 	  "CANNOT RUN: no synthesized netlist")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cells of one level's final database by the flow step that added them, with the synthesized count beside them."""
+"""Cells of one level's final database by the flow step that added them, with the synthesized count beside them,
+and each group's workload power from the sign-off command's per-instance power."""
 
 import argparse
 import collections
@@ -12,7 +13,7 @@ import openroad
 # check_common lies beside this script, and no bytecode is left there
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_common import BUILD, RESULTS, CannotRun, Check, need, read_layout  # noqa: E402
+from check_common import BUILD, RESULTS, SIGNOFF, CannotRun, Check, need, read_layout  # noqa: E402
 
 CATEGORIES = [
     "logic as synthesized",
@@ -164,6 +165,28 @@ def matching(inst, synthesized):
     return found
 
 
+# Flip-flops and latches of the kit, counted apart in the power table
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbpq?|dll\w*|dlh\w*|sdfbbp\w*)_\d+")
+
+
+def instance_power(path):
+    """Total workload power in watts by plain instance name, from the sign-off command's instances.tsv."""
+    rows = {}
+    lines = open(need(path, "no per-instance power of the sign-off command"), errors="replace").read().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"] or "total_w" not in lines[0].split("\t"):
+        raise CannotRun(f"{path} does not start with the header instance, cell, ..., total_w")
+    total = lines[0].split("\t").index("total_w")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            rows[fields[0]] = float(fields[total])
+        except (IndexError, ValueError):
+            raise CannotRun(f"{path}, line {number}: not a power row: {line!r}")
+    if not rows:
+        raise CannotRun(f"{path} has no power rows")
+    return rows
+
+
 def default_netlist(level):
     # The top's final layout is the ECO variant, but its netlist is from the base flow
     return BUILD / level / "results/ihp-sg13g2" / level / "base/1_2_yosys.v"
@@ -176,6 +199,8 @@ parser.add_argument("--netlist", help="default: the level's 1_2_yosys.v")
 parser.add_argument("--def", dest="def_file", help="a DEF in place of the database, with --lef")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--report", help="default: build/checks/cell_counts/LEVEL.txt")
+parser.add_argument("--power", help="the sign-off command's power/instances.tsv; default: the level's sign-off run's, "
+                    "and none with --def")
 arguments = parser.parse_args()
 
 check = Check("count_cells")
@@ -189,6 +214,8 @@ try:
     instances = list(block.getInsts())
     if not instances:
         raise CannotRun(f"{block.getName()} has no instances")
+    power_path = arguments.power or (None if arguments.def_file else SIGNOFF[arguments.level] / "power/instances.tsv")
+    power = instance_power(power_path) if power_path else None
 except (CannotRun, RuntimeError) as error:
     check.cannot_run(error)
 
@@ -199,6 +226,10 @@ unclassified = []
 ambiguous = []
 swapped = 0
 present = set()
+watts = collections.Counter()
+sequential_watts = 0.0
+sequential_count = 0
+without_power = []
 for inst in instances:
     master = inst.getMaster()
     name = plain(inst.getName())
@@ -210,6 +241,14 @@ for inst in instances:
         (ambiguous if found else unclassified).append((name, master.getName(), sorted(found)))
     counts[category] += 1
     areas[category] += master.getWidth() * master.getHeight() / dbu / dbu
+    if power is not None:
+        if name in power:
+            watts[category] += power[name]
+            if SEQUENTIAL.fullmatch(master.getName()):
+                sequential_watts += power[name]
+                sequential_count += 1
+        elif category != "fill":
+            without_power.append(name)
     if name in synthesized:
         present.add(name)
         twin = SCAN_TWIN.match(synthesized[name])
@@ -241,11 +280,12 @@ lines = [
     + (" (" + ", ".join(f"{kind} {count}" for kind, count in sorted(removed.items())) + ")" if removed else ""),
     f"flops swapped one for one for their scan twins: {swapped}",
     "",
-    f"{'category':32s} {'count':>8s} {'area um2':>12s}",
+    f"{'category':32s} {'count':>8s} {'area um2':>12s}" + (f" {'power mW':>10s}" if power is not None else ""),
 ]
 for category in CATEGORIES + [UNCLASSIFIED]:
     if counts[category] or category != UNCLASSIFIED:
-        lines.append(f"{category:32s} {counts[category]:8d} {areas[category]:12.0f}")
+        lines.append(f"{category:32s} {counts[category]:8d} {areas[category]:12.0f}"
+                     + (f" {watts[category] * 1e3:10.3f}" if power is not None else ""))
 standard = sum(counts[c] for c in CATEGORIES + [UNCLASSIFIED] if c not in NOT_STANDARD)
 placed = sum(counts[c] for c in CATEGORIES + [UNCLASSIFIED] if c not in NOT_PLACED)
 lines += [
@@ -256,6 +296,18 @@ lines += [
     f"{sum(areas[c] for c in CATEGORIES + [UNCLASSIFIED] if c not in NOT_PLACED):12.0f}",
     f"{'all instances':32s} {len(instances):8d} {sum(areas.values()):12.0f}",
 ]
+if power is not None:
+    known = {plain(inst.getName()) for inst in instances}
+    lines += [
+        "",
+        f"workload power from {power_path}",
+        f"{'all instances':32s} {sum(power.values()) * 1e3:10.3f} mW",
+        f"{'of which flip-flops and latches':32s} {sequential_watts * 1e3:10.3f} mW in {sequential_count} cells",
+        f"instances without a power row (fill aside): {len(without_power)}",
+        f"power rows of no instance in the database: {sum(1 for name in power if name not in known)}",
+    ]
+    if any(category == "hardened lanes" for category in counts):
+        lines.append("the hardened lanes' own power is in the lane's sign-off run, not in this one")
 for name, master, found in unclassified:
     lines.append(f"UNCLASSIFIED  {name}  {master}")
 for name, master, found in ambiguous:
