@@ -188,7 +188,8 @@ What stays open
 ---------------
 
 ``signoff/pending`` lists the second machine's route as a miss of the project's
-own. With the fixed constraints, that build's figures lie within the record's
+own (key ``repeatability:top-detailed-route``; a key that names a configuration
+must name one of its checks). With the fixed constraints, that build's figures lie within the record's
 bounds (setup 0.0791 against 0.0783 ns, hold 0.0696 against 0.0488 ns, both
 well within 2% of the period), and its endpoint counts would no longer follow
 its diodes; but its layout is another one, and that was not rebuilt here.
