@@ -112,6 +112,15 @@ is the same as the release build's six-thread result. The lane's global-route
 stage now runs on one thread (``LANE_GRT_CORES`` in the Makefile), which takes
 about 9 minutes instead of 4.
 
+One thread does not make the bytes independent of the checkout, though. The
+two one-thread runs above stood at paths of the same length; a third at a path
+eleven characters longer wrote other bytes after the timing repair
+(aacb8074), again with the same DEF as the release build. The difference sits
+in the database's tables just after its instances, and its size changes by a
+hundred bytes or so; which of OpenROAD's tables it is was not found. Every lane
+result after this stage, from ``5_2_route.odb`` to the GDS, came out the same
+in every build, so the difference does not reach the layout.
+
 Why the record check failed: diodes counted as endpoints
 --------------------------------------------------------
 

@@ -294,7 +294,12 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
+  # The incremental global route ends, and every net then gets its global
+  # route afresh: the incremental route takes the changed nets in the order of
+  # their memory addresses, which differed between builds of the same commit
+  # (runs/repeatability.rst).
   global_route -end_incremental
+  global_route -congestion_iterations 30
 
   # Every signal net is routed again on its global route. Routed incrementally,
   # the detailed router rewired 43 clock trunks that the ECO had not touched and
