@@ -311,7 +311,9 @@ build/signoff/tep_top), each with its own target at each level
 and ``make checks-cases`` ran on the bad inputs. In the release run of commit
 bbb49ce, ``make signoff`` ran them again as ``make checks`` and ``make
 checks-cases`` on the rebuilt layouts, and every figure below came out the same
-(``runs/release_1_0.rst``).
+(``runs/release_1_0.rst``). Release 1.0.1 (d25c37a) routes the top afresh, and
+the top's figures below are those of its two clean builds, which gave the same
+figures (``runs/release_1_0_1.rst``); the lane's did not change.
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +326,12 @@ checks-cases`` on the rebuilt layouts, and every figure below came out the same
        12 and top runs 11 and 12 under ``runs/`` give the changes).
    * - clock slew
      - passes at every corner and mode of both levels: worst 0.167 ns in the
-       lane and 0.199 ns in the top at the slow corner, over 2869 and 4004
+       lane and 0.179 ns in the top at the slow corner, over 2869 and 4004
        clock-tree pins
    * - flat timing
-     - passes in both modes at every corner: setup +0.078 ns at slow, hold
-       +0.024 ns at fast, insertion delay 3.314 ns and skew 0.523 ns at slow
-       (0.342 ns typical, 0.266 ns fast), over 8988 register clock pins, 6688
+     - passes in both modes at every corner: setup +0.086 ns at slow, hold
+       +0.044 ns at fast, insertion delay 3.312 ns and skew 0.523 ns at slow
+       (0.341 ns typical, 0.265 ns fast), over 8988 register clock pins, 6688
        of them in the lanes
    * - TopMetal2
      - passes on both GDS: no TopMetal2 shape, no TM2.bR place
@@ -338,7 +340,7 @@ checks-cases`` on the rebuilt layouts, and every figure below came out the same
        top-level net at a ratio of 200.8) is not in top run 12's layout, which
        the ECO routed again in full
    * - IR sum
-     - passes: 0.118% on VDD (lane 0.052% and top 0.067%) and 0.173% on VSS
+     - passes: 0.118% on VDD (lane 0.052% and top 0.066%) and 0.172% on VSS
        (0.052% and 0.120%), against 2%
    * - scan shift
      - passes on both final netlists: the lane's chains of 834 and 835 flops,

@@ -9,7 +9,7 @@ derivations of the sizes and budgets below are in the Kostanay-TEP specification
 
 The planned figures come from the Kostanay-TEP specification. Measured figures
 name the run that gave them, and all of them come from the signed-off layouts of
-lane run 12 and top run 12 (``runs/``), which ``make signoff`` rebuilds from a
+lane run 12 and release 1.0.1's top (``runs/``), which ``make signoff`` rebuilds from a
 clean checkout with the same figures. The final outline is 3704.16 x 1852.20 um
 for the top and 1079.52 x 721.98 um for a lane, and the final pin positions are
 those of the delivered LEF.
@@ -102,8 +102,8 @@ as 1.0% in the top, from its TopMetal1 pins to the lanes' pins and its own cells
 and 1.0% in each lane. For the chip grid's planning, the drop of the chip's own
 grid up to the block's TopMetal1 pins comes on top of these 2% and is not
 budgeted here. With the workload's activity the sign-off command read 0.052% on
-VDD in the lane (lane run 12) and 0.067% in the top (top run 12), so 0.118% on
-VDD and 0.173% on VSS added up (scripts/check_ir_sum.py).
+VDD in the lane (lane run 12) and 0.066% in the top (release 1.0.1), so 0.118% on
+VDD and 0.172% on VSS added up (scripts/check_ir_sum.py).
 
 Clocks
 ------
@@ -120,10 +120,10 @@ registers, not from the clock pin. The chip must therefore time its side of each
 interface against the block's clock pin edge plus that arrival. The arrival is
 reported by the flow for every routed run, and every port register of an interface
 is held within 300 ps of it (500 ps where a macro is on the path). On the final
-layout of top run 12 (runs/top_12_trunks_closed.rst), the sign-off command
+layout of release 1.0.1 (runs/release_1_0_1.rst), the sign-off command
 measured the mean arrival of ``clk`` at its port registers as 2.92 ns at the
 slow corner and 1.25 ns at the fast corner, and that of ``hclk`` as 0.80 ns and
-0.34 ns, with a port skew of 0.126 ns on ``clk``. The flat timing of both levels
+0.34 ns, with a port skew of 0.123 ns on ``clk``. The flat timing of both levels
 on that layout gives an insertion delay of at most 3.31 ns and a skew of
 0.523 ns over every ``clk`` register of both levels at the slow corner. The table gives the planning figure for each
 interface; the measured mean is one figure for each clock.
@@ -253,7 +253,7 @@ Scan
 The block is full scan with eleven chains. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens every
 clock gate. The chain lengths below are those of the final netlists of lane run
-12 and top run 12, where the project's scan shift simulation
+12 and top run 12 (release 1.0.1 keeps them), where the project's scan shift simulation
 (``scripts/check_scan_shift.py``) shifted a pattern through every chain with no
 mismatch.
 
@@ -315,7 +315,7 @@ Clock arrival at ``clk`` and ``hclk``
   registers (section Clocks). The chip's tree must therefore clock its own
   registers on the far side of every interface at the block's pin arrival plus
   that mean arrival, 2.92 ns at the slow corner and 1.25 ns at the fast corner
-  for ``clk`` and 0.80 ns and 0.34 ns for ``hclk`` (top run 12), within the
+  for ``clk`` and 0.80 ns and 0.34 ns for ``hclk`` (release 1.0.1), within the
   chip's own share of the skew. Earlier or later arrivals come straight out of the
   interface's budget, on setup at one side and hold at the other. Inside the
   block, ``clk`` reaches every register within 3.31 ns of the pin at the slow

@@ -782,17 +782,17 @@ parallel in L5 and L6 and the channel still takes one sample a cycle.
      - 1
      - about 12,500
      - 8,203
-     - 16,530
-     - 319,659 um2
+     - 16,467
+     - 318,454 um2
    * - all
      - 
      - about 84,500
      - 74,351
-     - 99,478
-     - 1.543 mm2
+     - 99,415
+     - 1.541 mm2
 
 The plan counted about 18,000 cells a lane and about 12,500 for the top's own
-logic, 84,500 in all. As built, the block holds 99,478 standard cells, 18% over
+logic, 84,500 in all. As built, the block holds 99,415 standard cells, 18% over
 the plan, and ten SRAMs (two in each lane and the two derandomizer macros). The
 floorplan tables above keep the planned figures, because the outlines were sized
 from them.
@@ -801,12 +801,12 @@ Placed cells are the standard cells of the final database without fill. The kit
 needs no tap cells and the flow places no decap, so nothing else is left out. Tie
 cells and antenna diodes are counted. Synthesized cells are the cell instances of
 the synthesized netlist without the SRAMs and lanes. Note that the flow's own
-report of the top gives 16,536 instances, because it counts the four lanes and
+report of the top gives 16,473 instances, because it counts the four lanes and
 the two SRAMs as well.
 
 ``make cell-counts`` sorts every instance of each level's final database by the
 step that added it (``scripts/count_cells.py``) and writes the tables below,
-here from the databases of lane run 12 and top run 12. An
+here from the databases of lane run 12 and of release 1.0.1's top. An
 instance that no rule names fails the count.
 
 .. list-table:: Lane cells by origin
@@ -903,19 +903,19 @@ instance that no rule names fails the count.
    * - port buffers
      - 
      - 319
-     - 2,829
+     - 2,823
    * - repair in timing-driven global placement
      - 
      - 2,925
-     - 31,505
+     - 31,494
    * - repair_design buffers
      - 
      - 497
      - 9,881
    * - ECO slew buffers
      - 
-     - 15
-     - 354
+     - 14
+     - 330
    * - clock tree buffers
      - 
      - 694
@@ -930,16 +930,16 @@ instance that no rule names fails the count.
      - 1,315
    * - hold cells
      - 
-     - 956
-     - 15,589
+     - 880
+     - 14,348
    * - antenna diodes
      - 
-     - 982
-     - 5,345
+     - 996
+     - 5,421
    * - total
      - 8,203
-     - 16,530
-     - 319,659
+     - 16,467
+     - 318,454
 
 Logic is counted by name, since synthesis names survive the flow. Resizing
 changes a cell's master but adds no cell, and scan replacement swaps every flop
@@ -951,7 +951,7 @@ clock tree rows hold the tree builder's buffers, the top's buffers at its clock
 ports, at the lanes' and SRAMs' clock pins, and the dummy loads with which the
 tree builder balances its clusters. The delay rows hold the tree builder's
 latency-balancing buffers. The top's hold cells are 737 from the flow's repair
-and 219 from its ECO.
+and 143 from its ECO.
 
 Most of the growth over the plan comes from three origins. Every constant input
 gets its own tie cell. In the lane, 1,001 of its 1,372 tie cells hold the reset
@@ -962,7 +962,7 @@ hold repair aims 0.15 ns over the limit, and its delay cells come in steps of
 about 0.25 ns at the fast corner.
 
 The specification's sizes are therefore corrected to the built figures: 20,737
-placed cells a lane, 16,530 for the top's own logic and 99,478 in all, from
+placed cells a lane, 16,467 for the top's own logic and 99,415 in all, from
 16,537 and 8,203 synthesized cells. Neither the design's function nor its
 layout was changed to reach them.
 

@@ -22,104 +22,105 @@ The first difference
 
 Checksums of the stage results, that build against this machine's:
 
-* The end-of-life library, every lane result up to ``4_cts.odb``, and every
-  lane result from ``5_2_route.odb`` on, the lane's views for the top, and
-  every top result up to ``5_1_grt.odb``: the same bytes. The lane's GDS and
-  SPEF differ only in their time stamps.
-* The lane's ``5_1_grt.odb``: other bytes (see the next section).
+* The end-of-life library, every lane result but one, the lane's views for the
+  top, and every top result up to ``5_1_grt.odb``: the same bytes. The lane's
+  GDS and SPEF differ only in their time stamps.
+* The lane's ``5_1_grt.odb``: other bytes, the same design (see below).
 * The top's ``5_2_route.odb``: the first top result that differs, and every
   later one with it. Its input, ``5_1_grt.odb``, is the same on both machines.
 
-The route stage's metrics part at the antenna repair and the routing passes
-after it: 18 antenna diodes there against 19 here, 27 global-route vias
-against 45, and 7 violations against 13 in the first iteration of the last
-routing pass. The base's ``6_final.v`` is the same on both machines, so the
-route stage's own slew repair made the same edits; only wires and diodes
-differ.
+The route stage's metrics part at its last routing passes (18 antenna diodes
+against 19; 7 violations against 13 in the first iteration of the last pass).
+The base's ``6_final.v`` is the same on both machines, so the stage's slew
+repair made the same edits; only wires and diodes differ. The ECO then started
+from two routes: its first 47 lines are the same, its hold list is not (219
+delay cells here, 204 there), because the hold slack of the derandomizer's
+``low_word`` inputs started 5 to 7 ps apart, on either side of the ECO's entry
+margin of 0.05 ns.
 
-The ECO then starts from the two routes. Its first 47 lines are the same (the
-worst slacks, the 116 pins near their slew limit and the 13 slew edits). Its
-hold list differs: 17 register inputs got a delay cell here and not there, and
-two there and not here (``u_derandomizer.ram_write_data[49]$_DFF_P_/SCD`` and
-``u_derandomizer.ro_data[59]$_DFF_P_/D``), 219 delay cells against 204. The
-pins that part are the derandomizer's ``low_word`` inputs, whose hold slack
-at the ECO's start was 5 to 7 ps better there (``low_word[10]/SCD``: 0.039 ns
-here, 0.046 ns there) on either side of the ECO's entry margin of 0.05 ns.
+Reproduced here
+---------------
 
-What was ruled out
-------------------
+The top's route stage was first rerun alone from the release build's
+``5_1_grt.odb`` with another checkout path (97 characters), another ``HOME``, a
+cleared environment, the threads squeezed onto 4 cores, and glibc's AVX-512
+code paths masked (``GLIBC_TUNABLES``). Each gave release 1.0's bytes
+(``5_2_route.odb`` 2ec4f7cf). Every OpenROAD run of both flows reports its
+pinned thread count (``ORD-0030``), the ECO runs with ``-threads 8``, and no step
+stops on a time limit.
 
-The top's route stage (``do-5_2_route`` with the same hooks as ``make``, 8
-threads) was run again here from the release build's ``5_1_grt.odb``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what differed from the release build
-     - ``5_2_route.odb``
-   * - A
-     - a checkout path of 97 characters, another ``HOME``, an environment
-       cleared to ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PDK``, ``LANG`` and
-       ``TERM`` plus a variable of 3,000 characters, cores 0 to 7 only
-     - the same bytes
-   * - B
-     - the 8 threads squeezed onto 4 cores (``taskset -c 8-11``)
-     - the same bytes
-   * - D
-     - glibc's AVX-512 code paths masked (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX512F,...``)
-     - the same bytes
-
-The three earlier builds of the top on this machine, at three checkout paths,
-also gave the same bytes. Every OpenROAD run of both flows reports the pinned
-thread count (``ORD-0030``: 16 runs at 6 threads and 17 at 8 in the release
-build), and the ECO is started with ``-threads 8``. No step stops on a time
-limit: the router ends on zero violations or its iteration count. So neither
-the checkout path, the environment, the thread count, the cores given nor
-glibc's CPU-dependent code made the difference, and the second machine's route
-could not be reproduced here. It stays open (``signoff/pending``, below).
-
-Address and thread order: the lane's ``5_1_grt.odb``
-----------------------------------------------------
-
-The lane's ``5_1_grt.odb`` differed in bytes between every two builds, here
-too, while its DEF, its routing guides and every instance, net, pin and access
-point read from it were the same. The stage was run twice more from the same
-``4_cts.odb`` with a database written after each of its steps:
+Then two clean builds of the first fix's commit (76be8be, whose flow is release
+1.0's) ran side by side here: one at a short path with another ``HOME``, one at
+a path of 105 characters with an environment cleared to ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PDK``, ``PYTHON_EXE``, ``LANG=C``, ``TERM``, ``TZ=Asia/Almaty``, a new
+``HOME`` and a variable of 2,000 characters. The first built release 1.0's top;
+the second built the second machine's, byte for byte:
 
 .. list-table::
    :header-rows: 1
 
-   * - after
-     - two runs at 6 threads
-     - two runs at 1 thread
-   * - pin access
-     - same (71acdda5)
-     - same (71acdda5)
-   * - global route
-     - same (8d792665)
-     - same (8d792665)
-   * - repair_design
-     - same (fa298513)
-     - same (fa298513)
-   * - repair_timing
-     - differ (a898b411, f9e82bbf)
-     - same (16b45cc7)
+   * - top result
+     - release 1.0 and the short-path build
+     - second machine and the long-path build
+   * - ``base/5_1_grt.odb``
+     - 3167e99b
+     - 3167e99b
+   * - ``base/5_2_route.odb``
+     - 2ec4f7cf
+     - d20858e1
+   * - ``base/6_final.odb``
+     - c36111d6
+     - f5159b75
 
-OpenROAD's timing repair at global route writes the same design in other
-bytes when it runs on several threads. Written as DEF, the one-thread result
-is the same as the release build's six-thread result. The lane's global-route
-stage now runs on one thread (``LANE_GRT_CORES`` in the Makefile), which takes
-about 9 minutes instead of 4.
+The two route logs agree line for line through the first two routing passes,
+the antenna repair, the slew repair's 160 buffers and the legalization, and
+part at the third routing pass, whose guides differ::
 
-One thread does not make the bytes independent of the checkout, though. The
-two one-thread runs above stood at paths of the same length; a third at a path
-eleven characters longer wrote other bytes after the timing repair
-(aacb8074), again with the same DEF as the release build. The difference sits
-in the database's tables just after its instances, and its size changes by a
-hundred bytes or so; which of OpenROAD's tables it is was not found. Every lane
-result after this stage, from ``5_2_route.odb`` to the GDS, came out the same
-in every build, so the difference does not reach the layout.
+   [INFO DRT-0036] Metal2 guide region query size = 38416.     (short path)
+   [INFO DRT-0036] Metal2 guide region query size = 38417.     (long path)
+   [INFO DRT-0036] Metal4 guide region query size = 7353.
+   [INFO DRT-0036] Metal4 guide region query size = 7352.
+
+Cause
+-----
+
+Those guides come from ``flow/tep_top/route_repair.tcl``: after its slew repair
+it ended OpenROAD's incremental global route (``global_route
+-end_incremental``), which routes again the nets that changed since
+``-start_incremental``. OpenROAD's global router keeps those nets in a
+``std::set<odb::dbNet*>`` (``dirty_nets_`` in its ``GlobalRouter.h``), ordered by
+memory address, and routes them in that order, each against the congestion
+that the earlier ones left. The addresses of the nets that the repair creates
+follow the heap's history, which the environment and the paths feed. So the
+same commit, at the same thread count, routes differently where the process's
+memory is laid out differently: on another machine, or here at another path.
+The ECO (``flow/tep_top/eco.tcl``) ended its rounds the same way.
+
+The smallest input that shows it is the route stage alone, from the top's
+``5_1_grt.odb``, in the two checkouts and environments above (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``route_repair.tcl``
+     - short path
+     - long path, cleared environment
+   * - release 1.0's (incremental global route)
+     - 2ec4f7cf (release 1.0)
+     - d20858e1 (second machine)
+   * - fixed (fresh global route)
+     - d8adcc69
+     - d8adcc69
+
+The fix: after the incremental global route ends, every net gets a fresh global
+route with the global-route stage's settings (``global_route
+-congestion_iterations 30``), which takes the nets in the database's order, and
+the clock trunks' guides are lifted again as for the first routing pass. The
+ECO's rounds do the same before their full reroute. The global-route stage of
+the flow itself (ORFS ``global_route.tcl``) still ends its repairs with the
+incremental route; its results were the same bytes in every build here and on
+the second machine, and ``signoff/pending`` lists it as a possible source of
+another difference elsewhere.
 
 Why the record check failed: diodes counted as endpoints
 --------------------------------------------------------
@@ -135,9 +136,8 @@ beside the lanes' reset inputs. In the functional mode it covered the bypass
 mux input that ``test_mode`` blocks. The number of the router's diodes follows
 the route.
 
-Counted with OpenSTA on the release layout (slow corner, the release's
-constraints), and again with one of the router's diodes on a reset net
-(``ANTENNA_134``) taken out:
+Counted with OpenSTA on the release layout (slow corner), and again with one of
+the router's diodes on a reset net (``ANTENNA_134``) taken out:
 
 .. list-table::
    :header-rows: 1
@@ -178,27 +178,62 @@ the release layout with the fixed constraints (``--record``)::
    figures: ... setup_slack_ns=0.078321 hold_slack_ns=0.048789 timed_endpoints=12172 exceptions=12 excepted_endpoints=1040 max_delays_ns=64.543
    SIGNOFF PASS tep_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-Only the two counts changed in ``runs/signoff.csv``. Its crossings check passed
-too.
+Only the two counts changed in ``runs/signoff.csv``. Its crossings check passed,
+and a ``--release`` run of the same layout passed with ``signoff/pending`` holding
+a row of the project's own.
 
-What the flow still decides on a few picoseconds
-------------------------------------------------
+The lane's ``5_1_grt.odb``
+--------------------------
+
+The lane's ``5_1_grt.odb`` differed in bytes between every two builds, here
+too, while its DEF, its routing guides and every instance, net, pin and access
+point read from it were the same. The stage was run twice more from the same
+``4_cts.odb`` with a database written after each of its steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - two runs at 6 threads
+     - two runs at 1 thread
+   * - pin access
+     - same (71acdda5)
+     - same (71acdda5)
+   * - global route
+     - same (8d792665)
+     - same (8d792665)
+   * - repair_design
+     - same (fa298513)
+     - same (fa298513)
+   * - repair_timing
+     - differ (a898b411, f9e82bbf)
+     - same (16b45cc7)
+
+OpenROAD's timing repair at global route writes the same design in other
+bytes when it runs on several threads. Written as DEF, the one-thread result
+is the same as the release build's six-thread result. The lane's global-route
+stage now runs on one thread (``LANE_GRT_CORES`` in the Makefile), which takes
+about 9 minutes instead of 4.
+
+One thread does not make the bytes independent of the checkout, though. The
+two one-thread runs above stood at paths of the same length; a third at a path
+eleven characters longer wrote other bytes after the timing repair
+(aacb8074), again with the same DEF as the release build. The difference sits
+in the database's tables just after its instances, and its size changes by a
+hundred bytes or so; which of OpenROAD's tables it is was not found. Every lane
+result after this stage, from ``5_2_route.odb`` to the GDS, came out the same
+in every build, so the difference does not reach the layout.
+``scripts/build_checksums.py compare`` reports such a database as differing,
+and says whether its DEF and guides differ too.
+
+What the ECO still decides on a few picoseconds
+-----------------------------------------------
 
 The ECO adds a delay cell in front of each register input whose hold slack at
 the fast corner starts below 0.05 ns. The slacks there lie on a continuous
 spread (63 pins between 0.04 and 0.05 ns, 24 between 0.05 and 0.06), so any
-margin has pins on both sides within a few picoseconds, and a route that moves
-a whole bus by 6 ps moves pins across it. A rule by bus (every bit of a bus
-whose worst bit is below the margin) would have made 856 delay cells instead
-of 219 and still parts at a bus's worst bit; it was not taken. The ECO's
-choices therefore follow the route, and stay as in release 1.0.
-
-What stays open
----------------
-
-``signoff/pending`` lists the second machine's route as a miss of the project's
-own (key ``repeatability:top-detailed-route``; a key that names a configuration
-must name one of its checks). With the fixed constraints, that build's figures lie within the record's
-bounds (setup 0.0791 against 0.0783 ns, hold 0.0696 against 0.0488 ns, both
-well within 2% of the period), and its endpoint counts would no longer follow
-its diodes; but its layout is another one, and that was not rebuilt here.
+margin has pins on both sides within a few picoseconds. A rule by bus (every
+bit of a bus whose worst bit is below the margin) would have made 856 delay
+cells instead of 219 and still parts at a bus's worst bit; it was not taken.
+With the fresh global routes the ECO starts from the same route in every build,
+so its choices repeat.

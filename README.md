@@ -13,62 +13,99 @@ SRAMs.
 
 ![The routed top: four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
-**Status:** release 1.0 (commit bbb49ce) is signed off. From a clean checkout
-of it, `make signoff` passed all 10 steps, and the sign-off command gave SIGNOFF
-PASS at both levels under its release bars, with the top built on the
-signed-off lane. The project's own checks pass on both levels, the clock-trunk
-rule and the strict antenna deck included. The table gives what has been
-measured and which run it comes from, and the open items follow it.
+**Status:** release 1.0.1 (commit d25c37a) is signed off. Two clean checkouts
+of it, at two paths and with two environments, each passed all 10 steps of
+`make signoff`, and gave the same stage results and the same sign-off figures;
+the sign-off command gave SIGNOFF PASS at both levels under its release bars.
+The project's own checks pass on both levels, the clock-trunk rule and the
+strict antenna deck included. The table gives what has been measured and which
+run it comes from, and the open items follow it.
 
-A clean rebuild of release 1.0 on a second machine of the same kind failed the
-top's record check: `make signoff LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`
-rebuilt the lane to lane run 12's figures, but the top came out as another
-layout (setup +0.0791 ns against +0.0783, hold +0.0696 ns against +0.0488,
-12,179 timed endpoints against 12,180, 16,509 placed cells against 16,530), and
-its sign-off ended `fail excepted_endpoints: 1054, recorded as 1056`, SIGNOFF
-FAIL. Release 1.0 therefore repeats on this machine but not on that one. The
-cause and its fix are release 1.0.1's work (`runs/repeatability.rst`).
+Release 1.0 (bbb49ce) repeated on this machine at the paths it was built at, but
+a clean rebuild on a second machine of the same kind failed the top's record
+check (`fail excepted_endpoints: 1054, recorded as 1056`). The cause was
+OpenROAD's incremental global route, which took the changed nets in the order of
+their memory addresses in the top's route stage and ECO, so that the top's
+route followed the checkout path and the environment; a build here at a longer
+path with a cleared environment reproduced that machine's top byte for byte.
+The record's endpoint counts also included the antenna diodes on the reset
+nets. Release 1.0.1 fixes both (`runs/repeatability.rst`).
 
 ## Targets and results
 
 Figures come from the sign-off command's runs named in the last column.
-"Lane run 12" is the lane's full sign-off on its final GDS, "top run 12" the
-top's full sign-off on its ECO layout, built on lane run 12's views; both were
-run with `--record` and stand in `runs/signoff.csv`. The release run of
-bbb49ce rebuilt both layouts from a clean checkout and gave the same figures
-(`runs/release_1_0.rst`). Each run has its record
-under `runs/`. The project's own checks ran on the same layouts. Slow-corner
+"Lane run 12" is the lane's full sign-off on its final GDS, built again with
+the same figures by releases 1.0 and 1.0.1. "Release 1.0.1" is the top's full
+sign-off on its ECO layout in the two clean builds of d25c37a, built on lane run
+12's views (`runs/release_1_0_1.rst`); the top of release 1.0 was top run 12.
+Each run has its record under `runs/`. The project's own checks ran on the same layouts. Slow-corner
 figures are on the derived end-of-life library with 5% OCV and 220 ps setup
 uncertainty.
 
 | target | specification | lane | top | from |
 |---|---|---|---|---|
-| main clock | 137.5 MHz (7.2727 ns) | met, setup WNS +0.078 ns at slow | met, setup WNS +0.078 ns at slow | lane run 12, top run 12 |
-| hold, fast corner | met | +0.126 ns | +0.049 ns | same |
-| scan shift mode, 20 MHz | met | setup +42.8 ns, hold +0.126 ns | setup +3.59 ns, hold +0.049 ns | same |
+| main clock | 137.5 MHz (7.2727 ns) | met, setup WNS +0.078 ns at slow | met, setup WNS +0.103 ns at slow | lane run 12, release 1.0.1 |
+| hold, fast corner | met | +0.126 ns | +0.067 ns | same |
+| scan shift mode, 20 MHz | met | setup +42.8 ns, hold +0.126 ns | setup +3.60 ns, hold +0.067 ns | same |
 | frames per cycle | 1.0 | 1.0 | 1.0 | bench workload run, both levels |
 | sample to primitive latency | at most 16 cycles | 15 | 15 | bench workload run |
 | pass-through | exactly 2 cycles | 2 | 2 | bench workload run |
-| max transition, data | 0.8 ns, SRAM pins their own | met | met (0 pins over; worst 0.774 ns) | sign-off electrical |
-| max transition, clock tree pins | 0.4 ns | 0.167 ns worst (slow), every corner and mode | 0.199 ns worst (slow), every corner and mode | scripts/check_clock_slew.py |
+| max transition, data | 0.8 ns, SRAM pins their own | met | met (0 pins over; worst 0.783 ns) | sign-off electrical |
+| max transition, clock tree pins | 0.4 ns | 0.167 ns worst (slow), every corner and mode | 0.179 ns worst (slow), every corner and mode | scripts/check_clock_slew.py |
 | clock insertion, through the hierarchy | at most 5.1 ns | | 3.31 ns flat at slow (2.04 typical, 1.46 fast) | scripts/check_flat_timing.tcl |
-| clock skew, both levels | at most 0.6 ns | 0.337 ns inside the lane | 0.523 ns flat at slow (0.342 typical, 0.266 fast) | scripts/check_flat_timing.tcl, sign-off clocks |
-| flat timing across the hierarchy | setup and hold met | | met in both modes: setup +0.078 ns at slow, hold +0.024 ns at fast | scripts/check_flat_timing.tcl |
+| clock skew, both levels | at most 0.6 ns | 0.337 ns inside the lane | 0.523 ns flat at slow (0.341 typical, 0.265 fast) | scripts/check_flat_timing.tcl, sign-off clocks |
+| flat timing across the hierarchy | setup and hold met | | met in both modes: setup +0.086 ns at slow, hold +0.044 ns at fast | scripts/check_flat_timing.tcl |
 | clock trunks on Metal4/Metal5 at double width | no wire off the rule beyond pin access | met: 0 of 195 trunk nets off the rule | met: 0 of 309 trunk nets off the rule | scripts/check_clock_trunks.py |
-| static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD, 0.052% VSS | 0.067% VDD, 0.120% VSS; with the lane 0.118% VDD, 0.173% VSS | sign-off ir, scripts/check_ir_sum.py |
+| static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD, 0.052% VSS | 0.066% VDD, 0.120% VSS; with the lane 0.118% VDD, 0.172% VSS | sign-off ir, scripts/check_ir_sum.py |
 | layers | Metal1 to TopMetal1, no TopMetal2 | met (routing check, TopMetal2 check) | met (routing check, TopMetal2 check) | sign-off routing, scripts/check_topmetal2.py |
 | DRC, LVS, antennas | clean | 0 markers (862 rules, extra rules included), LVS pass, antenna pass, strict deck 0 markers | 0 markers (590 rules in sign-off; 862 with the extra rules in top run 13 and the release run), LVS pass, antenna pass, strict deck 0 markers | sign-off, `make top-drc-full`, scripts/check_antenna_strict.py |
 | outline | lane 1.5:1, top 2:1, channels at most 40 um; die at most 779,400 and 6,860,900 um2 | 1079.52 x 721.98 um (1.495), 779,390 um2 | 3704.16 x 1852.20 um (2.000), 6,860,800 um2, channel 14.88 um | scripts/check_floorplan.py, sign-off goals |
-| starting utilization | 52% | 51.8% at the floorplan, 60.9% final | 52.0% at the floorplan, 53.8% final | flow reports, ECO database |
-| placed cells | about 84,500 in all (corrected to the built 99,478) | 20,737 a lane | 16,530 own; 99,478 with the four lanes | `make cell-counts` on the final databases |
+| starting utilization | 52% | 51.8% at the floorplan, 60.9% final | 52.0% at the floorplan, 53.7% final | flow reports, ECO database |
+| placed cells | about 84,500 in all (corrected to the built 99,415) | 20,737 a lane | 16,467 own; 99,415 with the four lanes | `make cell-counts` on the final databases |
 | FIR taps | 3 to 5, planned 4 | 4 (16,222 / 19,000 / 21,252 placed cells for 3 / 4 / 5) | | runs/lane_03_fir_taps.rst |
 | coverage | 90% of lines and branches | 100% lines, 100% branches (lane RTL, lane bench) | 99.8% lines, 99.6% branches (both levels' RTL, top bench) | sign-off coverage |
 | mutants | 85% / 70% | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
 | power, workload | | 26.6 mW | 139.0 mW (lanes included) | sign-off power |
 
+## Release 1.0.1
+
+Release 1.0.1 is commit d25c37a. It keeps release 1.0's RTL, bench, lane and
+outlines, and changes three things (`runs/repeatability.rst`):
+
+- The top's route stage (`flow/tep_top/route_repair.tcl`) and ECO
+  (`flow/tep_top/eco.tcl`) give every net a fresh global route once their
+  incremental global route ends. OpenROAD's incremental route takes the changed
+  nets in the order of their memory addresses, so the top's route followed the
+  checkout path and the environment. The top's layout therefore changed from the
+  route stage on: setup +0.103 ns, hold +0.067 ns, 143 ECO delay cells instead
+  of 219, 16,467 placed cells instead of 16,530.
+- The main reset's bound and its false path end at the pins that check the reset
+  (`constraints/tep_top_crossings.sdc`). Without `-to` they also ended at the
+  antenna diodes on the reset nets, whose number follows the route, and the
+  record counted them. The record's endpoint counts are now 12,172 and 1,040.
+- The lane's global-route stage runs on one thread, which makes its database
+  independent of thread scheduling.
+
+How it was shown to repeat: two clean checkouts of d25c37a, one at a short path
+with another `HOME`, one at a path of 105 characters with a cleared environment
+(`LANG=C`, another time zone, another `HOME`, a long extra variable), each ran
+`make signoff LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6` (10 of 10 steps passed)
+and `make handoff`. Their sign-off figures are the same, every one at both
+levels, and `make build-checksums` with `scripts/build_checksums.py compare`
+found 128 of their 129 stage results the same bytes, the hand-off views
+included. The one left is the lane's global-route database, which holds the
+same design (the same DEF and routing guides) in other bytes, and every lane
+result after it is the same. In build A, `signoff run --release` gave SIGNOFF
+PASS at both levels (`runs/release_1_0_1.rst`). The same kind of build of
+release 1.0's flow at the long path had given the second machine's top byte for
+byte, so the difference seen there is the one fixed here; the fixed commit was
+not built on that machine.
+
 ## Release 1.0
 
-Release 1.0 is commit bbb49ce. In a clean checkout of it, with `build/` empty,
+Release 1.0 is commit bbb49ce. It can be built again from that commit with the
+steps below; at other checkout paths or on other machines its top may route
+differently (`runs/repeatability.rst`). In a clean checkout of it, with `build/` empty,
 we ran `make signoff` (`LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`), then `make
 handoff TOP_LANE_STAGE=final`, then `signoff run signoff/tep_lane.toml
 --release` and `signoff run signoff/tep_top.toml --release`, and `make
@@ -89,15 +126,24 @@ top-drc-full` beside the top's release run (`runs/release_1_0.rst`).
   signoff`'s lane sign-off and in `make top-drc-full` (862 rules, 0 markers at both levels).
   The kit's density rules did not run, because the block draws no metal fill.
 
-Commits after bbb49ce change only the README, `doc/` and `runs/`.
+The commits between bbb49ce and the work of release 1.0.1 changed only the
+README, `doc/` and `runs/`.
 
 ## What is open
 
-Both levels are signed off by the sign-off command, and `signoff/pending` lists
-no open item. What stays short of the plan or was not run:
+Both levels are signed off by the sign-off command. `signoff/pending` lists one
+item of the project's own, which no check of the command judges. What stays
+short of the plan or was not run:
 
-- Size: 99,478 standard cells in all against the planned about 84,500, with
-  20,737 a lane and 16,530 in the top's own logic. The specification's section
+- Repeatability: the flow's own global-route stage (ORFS `global_route.tcl`)
+  still ends its repairs with OpenROAD's incremental global route, whose order
+  follows memory addresses. Its results were the same bytes in every build here
+  and on the second machine, but another machine or path could still route them
+  in another order (`signoff/pending`). The lane's global-route database differs
+  in bytes between checkouts at paths of other lengths, with the same design in
+  it. Release 1.0.1 was not built on the second machine.
+- Size: 99,415 standard cells in all against the planned about 84,500, with
+  20,737 a lane and 16,467 in the top's own logic. The specification's section
   Sizing now gives the built figures by origin (`make cell-counts`) and names
   the cells that serve no check as the next recovery: by an estimate, 522 of
   the lane's 656 hold cells (`runs/sizing_as_built.rst`), and tie cells shared
@@ -145,7 +191,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the clock-trunk report of both levels under `build/handoff/` |
 | `make checks-cases` | each of the project's own checks on its bad input |
 | `make top-drc-full` | the kit's full DRC deck, extra rules included, on the top's final GDS (about 40 minutes) |
-| `make cell-counts` | each level's final cells by the flow step that added them, under `build/checks/cell_counts/` |
+| `make cell-counts` | each level's final cells by the flow step that added them, with their area and workload power from the sign-off run, under `build/checks/cell_counts/` |
+| `make build-checksums` | checksums of every stage result of this build, in `build/checks/build_checksums.txt`; `python3 scripts/build_checksums.py compare LIST_A LIST_B --build-a BUILD_A --build-b BUILD_B` compares two builds |
 
 `build/` is expected to be a link to a folder outside the checkout (for example
 `/var/cache/tep/build`); every generated file goes there.
