@@ -75,6 +75,7 @@ LANE_FLOORPLAN_INPUTS := flow/tep_lane/outline.tcl flow/tep_lane/floorplan.tcl \
   flow/tep_lane/rows.tcl flow/tep_lane/pdn.tcl flow/common/make_tracks.tcl \
   flow/common/fastroute.tcl flow/common/grid.tcl flow/common/check_supplies.tcl
 LANE_PLACE_INPUTS := flow/tep_lane/scan_chains.tcl flow/common/place_repair.tcl \
+  flow/common/place_finish.tcl flow/common/share_ties.tcl \
   flow/common/connect_supplies.tcl flow/common/lane_reports.tcl
 
 LANE_SYNTH_HASH := $(call content_hash,$(LANE_SYNTH_INPUTS),$(EOL_HASH) $(LANE_VARIANT) $(LANE_TOP_PARAMS))
@@ -83,7 +84,8 @@ LANE_PLACE_HASH := $(call content_hash,$(LANE_PLACE_INPUTS),$(LANE_FLOORPLAN_HAS
 LANE_SYNTH_STAMP := $(STAMPS)/lane-synth-$(LANE_VARIANT)-$(LANE_SYNTH_HASH)
 LANE_FLOORPLAN_STAMP := $(STAMPS)/lane-floorplan-$(LANE_VARIANT)-$(LANE_FLOORPLAN_HASH)
 LANE_PLACE_STAMP := $(STAMPS)/lane-place-$(LANE_VARIANT)-$(LANE_PLACE_HASH)
-LANE_CTS_HASH := $(call content_hash,flow/common/post_cts.tcl,$(LANE_PLACE_HASH))
+LANE_CTS_HASH := $(call content_hash,flow/common/post_cts.tcl flow/common/sram_hold.tcl \
+  flow/common/beside_pin.tcl,$(LANE_PLACE_HASH))
 # The lane's global-route stage runs on one thread. With six, its timing repair
 # wrote the same design in other bytes on every run (the same DEF and guides),
 # so that no two builds' 5_1_grt.odb agreed; with one, they do, and the DEF is

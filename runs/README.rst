@@ -389,3 +389,33 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.126 lane; +0.049 top
      - 0
      - 0
+   * - `repeatability <repeatability.rst>`__
+     - why a clean rebuild of release 1.0 on a second machine routed the top differently, reproduced here at a longer path; fresh global routes after the incremental ones, and the reset bound ended at its checking pins
+     - route stage alone at two paths, before and after the fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release 1.0.1 <release_1_0_1.rst>`__
+     - commit d25c37a from two clean checkouts at two paths: make signoff, make handoff, make build-checksums; both levels with ``--release``
+     - sign-off, PASS at both levels under the release bars; 128 of 129 stage results the same bytes in both builds
+     - lane 20,737 placed; top 16,467 placed
+     - 60.9% lane; 53.7% top
+     - +0.078 lane; +0.103 top
+     - 0
+     - +0.126 lane; +0.067 top
+     - 0
+     - 0
+   * - `lane 13, 14 <lane_13_14_recovery.rst>`__
+     - recovery trials (lane variant ``recovery``): tie cells shared within 30 um, leaf clock buffers sg13g2_buf_4 (13: inner stages buf_8), hold margin 0.05 ns with 0.15 ns at the SRAMs' inputs
+     - 13: final, not signed off; 14: sign-off, FAIL (setup, two slews); 23.20 mW
+     - 19,310; 19,225
+     - 57.7%; 57.9%
+     - 13: -0.062 (flow); 14: -0.078
+     - 14: -0.872
+     - 14: +0.064
+     - 0
+     - 0

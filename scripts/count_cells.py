@@ -127,6 +127,8 @@ RULES = [
     # eco.tcl delay cells. A later repair_design may size a hold cell to a buffer.
     ("hold cells", r"hold\d+", r"sg13g2_(dlygate4sd\d|buf)_\d+", None),
     ("hold cells", r"eco_hold_\d+", r"sg13g2_dlygate4sd\d_\d+", None),
+    # sram_hold.tcl, after the tree: delay cells in front of SRAM inputs
+    ("hold cells", r"sram_hold_\d+", r"sg13g2_dlygate4sd\d_\d+", None),
 
     # repair_antennas (route_antennas.tcl, the detailed route's repair,
     # trunk_route.tcl); diodes at the lane SRAMs' inputs (lane

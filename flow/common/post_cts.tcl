@@ -7,6 +7,11 @@ read_sdc $::env(TEP_FLOW_SDC)
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+# SRAM inputs get hold margin of their own where the configuration asks for it
+# (flow/common/sram_hold.tcl)
+if {[info exists ::env(TEP_SRAM_HOLD_MARGIN)]} {
+  source $::env(TEP_ROOT)/flow/common/sram_hold.tcl
+}
 detailed_placement
 check_placement -verbose
 global_connect

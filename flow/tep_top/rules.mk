@@ -85,7 +85,8 @@ TOP_SYNTH_HASH := $(call content_hash,$(TOP_SYNTH_INPUTS),$(EOL_HASH) $(TOP_VIEW
 TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH))
 TOP_CTS_INPUTS := flow/tep_top/route.mk flow/tep_top/cts_prepare.tcl flow/tep_top/cts_finish.tcl \
   flow/tep_top/clock_balance.tcl \
-  flow/common/post_cts.tcl flow/tep_top/reports.tcl flow/tep_top/clock_report.tcl
+  flow/common/post_cts.tcl flow/common/sram_hold.tcl flow/common/beside_pin.tcl \
+  flow/tep_top/reports.tcl flow/tep_top/clock_report.tcl
 TOP_GRT_INPUTS := flow/common/clock_trunks.tcl flow/tep_top/route_prepare.tcl \
   flow/common/trunk_pins.tcl flow/tep_top/route_antennas.tcl
 TOP_PLACE_HASH := $(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
@@ -177,7 +178,7 @@ TOP_ECO_VARIANT := eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl constraints/tep_top_func.sdc \
+TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl flow/common/beside_pin.tcl constraints/tep_top_func.sdc \
   flow/common/trunk_route.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl,$(TOP_FINAL_HASH))
 TOP_ECO_STAMP := $(STAMPS)/top-eco-$(TOP_VARIANT)-$(TOP_ECO_HASH)
 

@@ -1,0 +1,78 @@
+# Tie cells shared between nearby inputs
+#
+# The flow's floorplan step gives every constant input a tie cell of its own
+# (repair_tie_fanout), and the kit has no flop without a reset pin, so each
+# reset-less flop holds a tie cell for its RESET_B alone. Once the cells are
+# placed, each tie cell here takes over the loads of the other tie cells of its
+# kind that stand within TEP_TIE_RADIUS um of it (Manhattan distance between
+# their origins), as long as it drives at most TEP_TIE_FANOUT inputs, and those
+# tie cells and their nets are removed. The fanout bound is the kit's Liberty
+# max_fanout of 8. The radius of 30 um, eight rows, keeps each constant net
+# within a box that a placed cell's neighbours share, so that it adds no long
+# wire to route, and no antenna, since a tie output is a driver. On the lane's
+# placement of release 1.0 it left 327 of 1,372 tie cells (690 at 15 um, 223 at
+# 50 um).
+#
+# Tie cells are taken in the order of their origins, lowest row first, so the
+# result does not depend on the database's order. Tie nets with a port on them
+# are left as they are.
+
+set tie_radius [expr {[info exists ::env(TEP_TIE_RADIUS)] ? $::env(TEP_TIE_RADIUS) : 30.0}]
+set tie_fanout [expr {[info exists ::env(TEP_TIE_FANOUT)] ? $::env(TEP_TIE_FANOUT) : 8}]
+
+proc share_ties {radius fanout} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $radius]
+  set removed 0
+  set kept 0
+  foreach kind {sg13g2_tiehi sg13g2_tielo} {
+    # Each tie cell of this kind whose net reaches no port
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $kind} {
+        continue
+      }
+      set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [$inst getOrigin] x y
+      lappend ties [list $y $x [$inst getName] $inst $net $loads]
+    }
+    set ties [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ties]]]
+
+    set taken {}
+    for {set i 0} {$i < [llength $ties]} {incr i} {
+      lassign [lindex $ties $i] y x name inst net loads
+      if {[dict exists $taken $name]} {
+        continue
+      }
+      dict set taken $name 1
+      incr kept
+      set count [llength $loads]
+      for {set j [expr {$i + 1}]} {$j < [llength $ties] && $count < $fanout} {incr j} {
+        lassign [lindex $ties $j] other_y other_x other_name other_inst other_net other_loads
+        if {$other_y - $y > $reach} {
+          break
+        }
+        if {[dict exists $taken $other_name] || abs($other_x - $x) + ($other_y - $y) > $reach
+            || $count + [llength $other_loads] > $fanout} {
+          continue
+        }
+        dict set taken $other_name 1
+        foreach iterm $other_loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr count [llength $other_loads]
+        odb::dbInst_destroy $other_inst
+        odb::dbNet_destroy $other_net
+        incr removed
+      }
+    }
+  }
+  puts "share_ties: $kept tie cells kept, $removed removed (radius $radius um, fanout $fanout)"
+}
+
+share_ties $tie_radius $tie_fanout

@@ -1,0 +1,53 @@
+# Hold at the SRAMs' inputs, with a margin of their own
+#
+# The flow repairs hold on every path with HOLD_SLACK_MARGIN. At the SRAMs'
+# address and data inputs its placement estimate read hold up to 0.08 ns better
+# than extraction at min RC did: in lane run 8, after a repair with 0.05 ns of
+# margin, the raw ring's read address missed hold at the macro by 0.034 ns. The
+# SRAMs' inputs alone therefore get delay cells here until their hold slack at
+# the fast corner reaches TEP_SRAM_HOLD_MARGIN, one cell at a time
+# beside the pin, at most four a pin, while setup keeps 0.5 ns. Sourced after
+# the flow's own repair, before legalization.
+
+source $::env(TEP_ROOT)/flow/common/beside_pin.tcl
+
+proc sram_hold {margin} {
+  set block [ord::get_db_block]
+  set clock_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+  set inserted 0
+  set pins 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {$name in $clock_pins} {
+        continue
+      }
+      set pin [get_pins $name]
+      set start [get_property $pin slack_min]
+      if {$start eq "INF" || $start >= $margin} {
+        continue
+      }
+      incr pins
+      set count 0
+      while {[get_property $pin slack_min] < $margin && $count < 4 && [get_property $pin slack_max] >= 0.5} {
+        incr count
+        incr inserted
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$iterm getNet] getName]] \
+          -load_pins $pin -location [beside_pin $iterm [expr {3 * $count}]] \
+          -buffer_name sram_hold_$inserted -net_name sram_hold_net_$inserted
+      }
+      puts [format "sram_hold: %s from %.3f to %.3f ns with %d delay cells" $name $start \
+        [get_property $pin slack_min] $count]
+    }
+  }
+  puts "sram_hold: $inserted delay cells at $pins SRAM inputs below $margin ns"
+}
+
+sram_hold $::env(TEP_SRAM_HOLD_MARGIN)

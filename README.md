@@ -147,7 +147,13 @@ short of the plan or was not run:
   Sizing now gives the built figures by origin (`make cell-counts`) and names
   the cells that serve no check as the next recovery: by an estimate, 522 of
   the lane's 656 hold cells (`runs/sizing_as_built.rst`), and tie cells shared
-  between nearby pins.
+  between nearby pins. The lane's `recovery` variant (`make lane-final
+  LANE_VARIANT=recovery`, `runs/lane_13_14_recovery.rst`) shares tie cells,
+  sizes the clock tree's leaves to their loads and keeps the larger hold margin
+  to the SRAMs' inputs: lane run 14 reached 19,225 placed cells and 23.20 mW
+  (26.57 mW in release 1.0.1), with hold met, but missed setup by 0.078 ns and
+  the data slew limit on two nets by 11 ps. It is not part of the release, and
+  the top was not rebuilt on it.
 - Lane enable: the `lane_enable` run now toggles LANE_EN against live pulses at
   every phase on timed writes (review table, row R4), but always for all four
   lanes at once, since a held sample needs every enabled lane at rest. A toggle
