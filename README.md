@@ -11,7 +11,7 @@ block is built in two levels on IHP SG13G2, closed on a derived end-of-life
 library: four hardened lanes (`tep_lane`) and the top (`tep_top`), with ten
 SRAMs.
 
-![The routed top: four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
+![The routed top of release 1.0.1 (make top-picture): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
 **Status:** release 1.0.1 (commit d25c37a) is signed off. Two clean checkouts
 of it, at two paths and with two environments, each passed all 10 steps of
