@@ -29,7 +29,7 @@ a folder of its own, side by side on one machine:
 In each, ``make signoff LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`` (from 10:05
 to 12:14 and 12:15, both running at once), then ``make handoff
 TOP_LANE_STAGE=final`` with the same core counts, then ``make
-build-checksums``. In build A, ``signoff run signoff/tep_lane.toml --release``
+build-checksums``; in build B also ``make top-drc-full``. In build A, ``signoff run signoff/tep_lane.toml --release``
 and then ``signoff run signoff/tep_top.toml --release``, into
 ``build/signoff/release_tep_lane`` and ``build/signoff/release_tep_top``.
 
@@ -121,6 +121,11 @@ the fixed constraints; every figure lay within the record's bounds. The record
 was then written again from release 1.0.1's own top (``signoff run
 signoff/tep_top.toml --record`` in build A), so that later builds compare with
 the layout that they should rebuild.
+
+``make top-drc-full`` ran the kit's full deck, extra rules included, on the
+top's GDS in build B (whose GDS is the same bytes as build A's)::
+
+   PASS  drc          3 of 3 items passed, 1482 s      (ran 862 KLayout rules, 0 markers)
 
 ``signoff/pending`` holds one row of the project's own, the flow's incremental
 global route at its global-route stage, which the release bars do not judge.

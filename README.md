@@ -58,7 +58,7 @@ uncertainty.
 | clock trunks on Metal4/Metal5 at double width | no wire off the rule beyond pin access | met: 0 of 195 trunk nets off the rule | met: 0 of 309 trunk nets off the rule | scripts/check_clock_trunks.py |
 | static IR drop, per rail | 2% (1.0% a level) | 0.052% VDD, 0.052% VSS | 0.066% VDD, 0.120% VSS; with the lane 0.118% VDD, 0.172% VSS | sign-off ir, scripts/check_ir_sum.py |
 | layers | Metal1 to TopMetal1, no TopMetal2 | met (routing check, TopMetal2 check) | met (routing check, TopMetal2 check) | sign-off routing, scripts/check_topmetal2.py |
-| DRC, LVS, antennas | clean | 0 markers (862 rules, extra rules included), LVS pass, antenna pass, strict deck 0 markers | 0 markers (590 rules in sign-off; 862 with the extra rules in top run 13 and the release run), LVS pass, antenna pass, strict deck 0 markers | sign-off, `make top-drc-full`, scripts/check_antenna_strict.py |
+| DRC, LVS, antennas | clean | 0 markers (862 rules, extra rules included), LVS pass, antenna pass, strict deck 0 markers | 0 markers (590 rules in sign-off; 862 with the extra rules by `make top-drc-full` on release 1.0.1's layout, as on release 1.0's), LVS pass, antenna pass, strict deck 0 markers | sign-off, `make top-drc-full`, scripts/check_antenna_strict.py |
 | outline | lane 1.5:1, top 2:1, channels at most 40 um; die at most 779,400 and 6,860,900 um2 | 1079.52 x 721.98 um (1.495), 779,390 um2 | 3704.16 x 1852.20 um (2.000), 6,860,800 um2, channel 14.88 um | scripts/check_floorplan.py, sign-off goals |
 | starting utilization | 52% | 51.8% at the floorplan, 60.9% final | 52.0% at the floorplan, 53.7% final | flow reports, ECO database |
 | placed cells | about 84,500 in all (corrected to the built 99,415) | 20,737 a lane | 16,467 own; 99,415 with the four lanes | `make cell-counts` on the final databases |
