@@ -101,6 +101,13 @@ release 1.0's flow at the long path had given the second machine's top byte for
 byte, so the difference seen there is the one fixed here; the fixed commit was
 not built on that machine.
 
+After d25c37a, `runs/signoff.csv` was written again from release 1.0.1's own
+top (b3731a8); d25c37a's copy holds the top's figures of release 1.0's layout
+under the fixed constraints, within whose bounds the release runs passed. Later
+commits add the lane's `recovery` variant, whose settings the base flow does not
+read, though its scripts' content enters the stages' hashes, so that a build
+folder made before them builds those stages again.
+
 ## Release 1.0
 
 Release 1.0 is commit bbb49ce. It can be built again from that commit with the
