@@ -419,3 +419,13 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - 14: +0.064
      - 0
      - 0
+   * - `lane 15 <lane_13_14_recovery.rst>`__
+     - the recovery variant with leaf clock buffers sg13g2_buf_8
+     - sign-off, every check but the record passes; 24.30 mW
+     - 19,228
+     - 58.1%
+     - +0.072
+     - 0
+     - +0.038
+     - 0
+     - 0

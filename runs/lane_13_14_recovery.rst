@@ -1,11 +1,11 @@
-Lane runs 13 and 14: recovery of clock power, tie cells and hold cells
-======================================================================
+Lane runs 13 to 15: recovery of clock power, tie cells and hold cells
+=====================================================================
 
-Two trials of the lane, built in a scratch build folder from release 1.0.1's
+Three trials of the lane, built in a scratch build folder from release 1.0.1's
 flow with the changes below, at 6 threads (``make lane-final LANE_CORES=6``),
 and judged by the sign-off command (``signoff run signoff/tep_lane.toml``,
-without the lock, whose locked files were not beside that checkout). Neither
-signs off yet. The changes stand in the flow as the lane's ``recovery`` variant
+without the lock, whose locked files were not beside that checkout). Run 15
+passes every check but the record, whose figures it was meant to change. The changes stand in the flow as the lane's ``recovery`` variant
 (``LANE_VARIANT=recovery``), which the base flow does not use.
 
 Changes
@@ -160,3 +160,29 @@ Next: balance the channel clocks' leaves again after the tree (as the top's
 ``clock_balance.tcl`` does at its lane pins), or keep sg13g2_buf_8 leaves
 under the gated channel clocks; and repair setup in the flow at the sign-off
 RC corner before routing. The top has not been rebuilt on this lane.
+
+Run 15: leaves of sg13g2_buf_8
+------------------------------
+
+The same as run 14 with the leaves one size up (``-sink_clustering_buffer
+sg13g2_buf_8``); at global route it read setup -0.482 ns, as the release did.
+Signed off::
+
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 2.8503e+05, recorded as 3.0574e+05 (within 6.11e+03)
+           fail power_mw: 24.301, recorded as 26.569 (within 0.531)
+           fail wire_length_um: 7.3291e+05, recorded as 7.5382e+05 (within 1.51e+04)
+   figures: ... power_mw=24.301 ... setup_slack_ns=0.071519 hold_slack_ns=0.038199 ...
+   SIGNOFF FAIL tep_lane (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check but the record passes: setup +0.072 ns, hold +0.038 ns, no slew
+miss, clock-pin slew 51.0 ps at the typical corner, skew 0.317 ns. ``make
+cell-counts``: 19,228 placed cells, the clock tree's buffers 5.28 mW (7.30 in
+the release), delay buffers 1.05 mW, dummy loads 0.54 mW, 171 hold cells and
+327 tie cells. The cells meet the next release's 19,300 a lane; the power,
+24.30 mW, is 0.30 mW over its 24.0 mW. The variant now takes these leaves.
+Where the rest is to come from: the 42 latency-balancing delay buffers (1.05
+mW) and the dummy loads (0.54 mW), which the tree builder adds for its own
+balance and which no port budget has been shown to need, and the leaves of the
+ungated trees, which could take sg13g2_buf_4 where the gated channel clocks
+keep sg13g2_buf_8.

@@ -38,14 +38,15 @@ export HOLD_SLACK_MARGIN = 0.15
 # The recovery variant (LANE_VARIANT=recovery) tries the cell and power
 # recovery of the specification's Sizing section (runs/lane_13_14_recovery.rst):
 # tie cells shared between nearby inputs once the cells are placed
-# (flow/common/share_ties.tcl), leaf clock buffers sized to their eight flops,
-# and hold repaired with the common margin of 0.05 ns on every path but the
-# SRAMs' inputs, which get 0.15 ns of their own (flow/common/sram_hold.tcl). It
-# does not sign off yet, and the base flow does not use it.
+# (flow/common/share_ties.tcl), leaf clock buffers sized to their eight flops
+# (sg13g2_buf_8: sg13g2_buf_4 missed setup by 0.078 ns in lane run 14), and hold
+# repaired with the common margin of 0.05 ns on every path but the SRAMs'
+# inputs, which get 0.15 ns of their own (flow/common/sram_hold.tcl). Lane run
+# 15 passed every check but the record at 24.30 mW; the base flow does not use it.
 ifeq ($(FLOW_VARIANT),recovery)
 export POST_DETAIL_PLACE_TCL = $(TEP_ROOT)/flow/common/place_finish.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+  -sink_clustering_size 8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.05
 export TEP_SRAM_HOLD_MARGIN = 0.15
 endif

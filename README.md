@@ -157,10 +157,11 @@ short of the plan or was not run:
   between nearby pins. The lane's `recovery` variant (`make lane-final
   LANE_VARIANT=recovery`, `runs/lane_13_14_recovery.rst`) shares tie cells,
   sizes the clock tree's leaves to their loads and keeps the larger hold margin
-  to the SRAMs' inputs: lane run 14 reached 19,225 placed cells and 23.20 mW
-  (26.57 mW in release 1.0.1), with hold met, but missed setup by 0.078 ns and
-  the data slew limit on two nets by 11 ps. It is not part of the release, and
-  the top was not rebuilt on it.
+  to the SRAMs' inputs. With leaves of sg13g2_buf_8, lane run 15 passed every
+  check of the sign-off command but the record, at 19,228 placed cells and
+  24.30 mW (26.57 mW in release 1.0.1); with sg13g2_buf_4, lane run 14 reached
+  23.20 mW but missed setup by 0.078 ns. It is not part of the release, and the
+  top was not rebuilt on it.
 - Lane enable: the `lane_enable` run now toggles LANE_EN against live pulses at
   every phase on timed writes (review table, row R4), but always for all four
   lanes at once, since a held sample needs every enabled lane at rest. A toggle
