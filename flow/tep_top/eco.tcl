@@ -64,6 +64,24 @@ proc worst_slack {side} {
   return $value
 }
 
+# Every metal layer's cumulative antenna ratio in this session's copy of the
+# kit's rules, scaled by factor; the kit's own figure is kept in ::kit_car.
+# OpenROAD takes no -ratio_margin once the nets are routed in detail, so the
+# margin of the last antenna rounds is set here and taken off again before the
+# database is written.
+proc scale_antenna_ratios {factor} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    if {![info exists ::kit_car([$layer getName])]} {
+      set ::kit_car([$layer getName]) [$rule getCAR]
+    }
+    $rule setCAR [expr {$::kit_car([$layer getName]) * $factor}]
+  }
+}
+
 proc is_sram {inst} {
   string match RM_IHPSG13_* [[$inst getMaster] getName]
 }
@@ -302,6 +320,12 @@ for {set round 1} {$round <= 2} {incr round} {
   # ratio, routed in the same way with the trunks marked again. On a top with
   # the release 1.1 clock tree the route's rounds went from 9 nets to 4 and 1
   # (runs/release_1_1.rst).
+  # These rounds judge each metal layer's cumulative ratio against 95% of the
+  # kit's 200. The strict antenna deck reads a net a little higher than
+  # OpenROAD's checker does: on the first release 1.1 top (ce4ff7a) one buffer
+  # input read 200.06 there and 199.37 here, on a Metal3 route that its driver
+  # joins only on Metal4. At 190, ten nets of that top were over.
+  scale_antenna_ratios 0.95
   set extra_rounds 0
   while {[check_antennas] && $extra_rounds < 3} {
     foreach net $::trunk_jumper_nets {
@@ -315,6 +339,8 @@ for {set round 1} {$round <= 2} {incr round} {
     incr extra_rounds
   }
   note "antennas: $extra_rounds more rounds after the route's"
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_margin.log
+  scale_antenna_ratios 1.0
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
