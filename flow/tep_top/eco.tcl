@@ -89,6 +89,9 @@ proc is_sram {inst} {
 # A point beside an SRAM pin, out from the macro edge nearest to it
 source $::env(TEP_ROOT)/flow/common/beside_pin.tcl
 
+# Clock trunk wires off the trunk rule, and the wiring to take up for them
+source $::env(TEP_ROOT)/flow/tep_top/trunk_repair.tcl
+
 # Starting figures, from the final report's extraction. The extractor is not
 # run in this session before routing, because it leaves wires that the
 # detailed router then rejects as non-orthogonal (DRT-1010). The slow copy is
@@ -325,13 +328,31 @@ for {set round 1} {$round <= 2} {incr round} {
   # OpenROAD's checker does: on the first release 1.1 top (ce4ff7a) one buffer
   # input read 200.06 there and 199.37 here, on a Metal3 route that its driver
   # joins only on Metal4. At 190, ten nets of that top were over.
+  #
+  # Each round also routes again any clock trunk that a round left off the
+  # trunk rule (flow/tep_top/trunk_repair.tcl): its wire and the other nets'
+  # wiring over the pin that its stray shape serves are taken up first. A
+  # fourth round is allowed for that alone.
   scale_antenna_ratios 0.95
   set extra_rounds 0
-  while {[check_antennas] && $extra_rounds < 3} {
+  while {$extra_rounds < 4} {
+    set antennas [check_antennas]
+    set off [trunk_off_rule]
+    if {![dict size $off] && (!$antennas || $extra_rounds >= 3)} {
+      break
+    }
     foreach net $::trunk_jumper_nets {
       $net setJumpers 1
     }
-    repair_antennas
+    if {$antennas && $extra_rounds < 3} {
+      repair_antennas
+    }
+    if {[dict size $off]} {
+      dict for {net shapes} $off {
+        note "trunks: [$net getName] off the trunk rule: $shapes"
+      }
+      note "trunks: [trunk_take_up $off] nets taken up to route again"
+    }
     trunk_route_run $route_args
     foreach net $::trunk_jumper_nets {
       $net setJumpers 0
@@ -339,6 +360,8 @@ for {set round 1} {$round <= 2} {incr round} {
     incr extra_rounds
   }
   note "antennas: $extra_rounds more rounds after the route's"
+  set off [trunk_off_rule]
+  note "trunks: [dict size $off] nets off the trunk rule after them: [lmap net [dict keys $off] {$net getName}]"
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_margin.log
   scale_antenna_ratios 1.0
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

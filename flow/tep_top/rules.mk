@@ -179,7 +179,7 @@ TOP_ECO_VARIANT := eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/tep_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl flow/common/beside_pin.tcl constraints/tep_top_func.sdc \
+TOP_ECO_HASH := $(call content_hash,flow/tep_top/eco.tcl flow/common/beside_pin.tcl flow/tep_top/trunk_repair.tcl constraints/tep_top_func.sdc \
   flow/common/trunk_route.tcl flow/common/trunk_guides.tcl flow/common/trunk_guides_done.tcl,$(TOP_FINAL_HASH))
 TOP_ECO_STAMP := $(STAMPS)/top-eco-$(TOP_VARIANT)-$(TOP_ECO_HASH)
 
