@@ -8,8 +8,8 @@ and registers are specified in the Kostanay-TEP interface document, and the
 derivations of the sizes and budgets below are in the Kostanay-TEP specification.
 
 The planned figures come from the Kostanay-TEP specification. Measured figures
-name the run that gave them. They come from release 1.1 (ce4ff7a,
-``runs/release_1_1.rst``) where they say so, and otherwise from the signed-off
+name the run that gave them. They come from release 1.1's latest build
+(df400ad, ``runs/release_1_1.rst``) where they say so, and otherwise from the signed-off
 layouts of lane run 12 and release 1.0.1's top (``runs/``). ``make signoff``
 followed by ``make handoff TOP_LANE_STAGE=final`` rebuilds either release from
 a clean checkout of its commit (d25c37a for release 1.0.1). The final outline
@@ -21,9 +21,11 @@ changes the cells inside both levels: tie cells shared, clock leaves
 sg13g2_buf_8, fewer hold cells (``runs/release_1_1.rst``). Its hand-off views
 therefore keep the LEF's outline and pins and the constraints, and change the
 Liberty views' arcs, the netlists, the parasitics and the measured clock
-arrivals below. The sign-off command signs release 1.1 off at both levels; the
-project's strict antenna deck still finds two gates behind one input of the
-derandomizer SRAM ``u_derand_ram_1`` at a ratio of 200.1 against 200.
+arrivals below. The sign-off command signs release 1.1's latest build off at
+both levels; the project's clock-trunk check still finds one trunk net of the
+top with 2.9 um of Metal3 beside a leaf buffer's input, where the rule allows
+wiring off Metal4 and Metal5 only within 2 um of a pin, so
+release 1.1 is not complete.
 
 Outline and pins
 ----------------
@@ -133,11 +135,11 @@ interface against the block's clock pin edge plus that arrival. The arrival is
 reported by the flow for every routed run, and every port register of an interface
 is held within 300 ps of it (500 ps where a macro is on the path). On the final
 layout of release 1.1 (runs/release_1_1.rst), the sign-off command measured
-the mean arrival of ``clk`` at its port registers as 2.695 ns at the slow
-corner and 1.141 ns at the fast corner, and that of ``hclk`` as 0.796 ns and
-0.341 ns, with a port skew of 0.185 ns on ``clk`` (release 1.0.1: 2.92 and
+the mean arrival of ``clk`` at its port registers as 2.694 ns at the slow
+corner and 1.141 ns at the fast corner, and that of ``hclk`` as 0.798 ns and
+0.343 ns, with a port skew of 0.187 ns on ``clk`` (release 1.0.1: 2.92 and
 1.25 ns, 0.80 and 0.34 ns, 0.123 ns). The flat timing of both levels on that
-layout gives an insertion delay of at most 3.139 ns and a skew of 0.593 ns over
+layout gives an insertion delay of at most 3.140 ns and a skew of 0.595 ns over
 every ``clk`` register of both levels at the slow corner (release 1.0.1: 3.31
 and 0.523 ns). The table gives the planning figure for each
 interface; the measured mean is one figure for each clock.
@@ -152,27 +154,27 @@ interface; the measured mean is one figure for each clock.
    * - south samples
      - T0, by the south pins
      - ``clk``
-     - 2.695 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
+     - 2.694 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
    * - north primitives
      - frame register
      - ``clk``
-     - 2.695 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
+     - 2.694 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
    * - east trigger and readout
      - accept register, readout output registers
      - ``clk``
-     - 2.695 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
+     - 2.694 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
    * - pass-through, west
      - first stage
      - ``clk``
-     - 2.695 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
+     - 2.694 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
    * - pass-through, east
      - second stage
      - ``clk``
-     - 2.695 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
+     - 2.694 ns slow, 1.141 ns fast in release 1.1 (planned at most 4.5 ns)
    * - AHB-Lite
      - AHB slave
      - ``hclk``
-     - 0.796 ns slow, 0.341 ns fast in release 1.1
+     - 0.798 ns slow, 0.343 ns fast in release 1.1
 
 Port timing
 -----------
@@ -328,12 +330,12 @@ Clock arrival at ``clk`` and ``hclk``
   The port budgets count from the mean clock arrival at each interface's port
   registers (section Clocks). The chip's tree must therefore clock its own
   registers on the far side of every interface at the block's pin arrival plus
-  that mean arrival, 2.695 ns at the slow corner and 1.141 ns at the fast corner
-  for ``clk`` and 0.796 ns and 0.341 ns for ``hclk`` (release 1.1), within the
+  that mean arrival, 2.694 ns at the slow corner and 1.141 ns at the fast corner
+  for ``clk`` and 0.798 ns and 0.343 ns for ``hclk`` (release 1.1), within the
   chip's own share of the skew. Earlier or later arrivals come straight out of the
   interface's budget, on setup at one side and hold at the other. Inside the
-  block, ``clk`` reaches every register within 3.139 ns of the pin at the slow
-  corner, with a skew of 0.593 ns over both levels (release 1.1).
+  block, ``clk`` reaches every register within 3.140 ns of the pin at the slow
+  corner, with a skew of 0.595 ns over both levels (release 1.1).
 
 Hand-off views
 --------------

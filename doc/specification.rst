@@ -534,12 +534,12 @@ and 0.56 mW of the workload's 26.57 mW. Release 1.1 gives the leaves
 sg13g2_buf_8 and keeps sg13g2_buf_16 on the root, the inner stages and the
 delay cells, which balance the gated page clocks and the SRAMs against the
 register tree and so serve the skew budget. It leaves the dummy loads out, and
-the port skew (0.177 ns in the lane and 0.185 ns in the top, against 0.5 ns)
-and the skew across both levels (0.593 ns) stay within their budgets without
+the port skew (0.177 ns in the lane and 0.187 ns in the top, against 0.5 ns)
+and the skew across both levels (0.595 ns) stay within their budgets without
 them. In release 1.1 the lane's tree buffers take 5.06 mW and its 41 delay cells
-1.02 mW of 23.53 mW, and the top's 621 tree buffers 7.54 mW and 23 delay cells
+1.02 mW of 23.53 mW, and the top's 621 tree buffers 7.55 mW and 23 delay cells
 0.61 mW. The worst clock-tree pin slew at the slow corner is 0.171 ns in the lane
-and 0.235 ns in the top, and the insertion delay through the hierarchy 3.139 ns.
+and 0.235 ns in the top, and the insertion delay through the hierarchy 3.140 ns.
 Leaves of sg13g2_buf_4 missed setup on the gated channel clocks, and a root of
 sg13g2_buf_8 took antenna diodes on the lane's ``clk`` trunk
 (``runs/lane_13_14_recovery.rst``, ``runs/release_1_1.rst``).
@@ -1009,8 +1009,8 @@ The tables above are release 1.0.1's. Release 1.1 sets four targets on top of
 everything that release 1.0.1 meets: at most 24.0 mW of workload power a lane
 and 126.0 mW for the top with its four lanes, at most 19,300 placed cells a
 lane and 14,500 in the top's own logic. They stand as goals in the sign-off
-configurations, and release 1.1 (ce4ff7a) meets them with 23.53 mW and 19,062
-cells a lane, and 121.50 mW and 14,162 cells at the top: 90,410 placed
+configurations, and release 1.1's latest build (df400ad) meets them with 23.53 mW and 19,062
+cells a lane, and 121.50 mW and 14,177 cells at the top: 90,425 placed
 standard cells in all (``runs/release_1_1.rst``). Its flow recovers:
 
 - Tie cells: each tie cell takes the loads of the other tie cells of its kind
@@ -1088,8 +1088,8 @@ standard cells in all (``runs/release_1_1.rst``). Its flow recovers:
    * - antenna diodes
      - 174
      - 947
-     - 1,060
-     - 5,770
+     - 1,075
+     - 5,851
    * - tie cells
      - 223
      - 1,618
@@ -1098,8 +1098,8 @@ standard cells in all (``runs/release_1_1.rst``). Its flow recovers:
    * - total
      - 19,062
      - 282,749
-     - 14,162
-     - 291,719
+     - 14,177
+     - 291,801
 
 The buffers of the placement repair, repair_design and the setup repair stay
 as the flow leaves them. ``make buffer-duty`` estimates what each serves on

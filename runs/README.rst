@@ -489,13 +489,33 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.044
      - 0
      - 0
-   * - `release 1.1 <release_1_1.rst>`__
-     - fourth candidate, fce41fc, from a clean checkout: make signoff; the record written (021feb0, ce4ff7a); at ce4ff7a make signoff again, both levels with ``--release``, make handoff
-     - sign-off, PASS at both levels under the release bars; the four goals met (lane 23.53 mW, 19,062 cells; top 121.50 mW, 14,162 cells)
+   * - `release 1.1, fourth candidate <release_1_1.rst>`__
+     - fce41fc, from a clean checkout: make signoff; the record written (021feb0, ce4ff7a); at ce4ff7a make signoff again, both levels with ``--release``, make handoff
+     - sign-off, PASS at both levels under the release bars; the four goals met (lane 23.53 mW, 19,062 cells; top 121.50 mW, 14,162 cells); the strict antenna deck fails at the top (200.06 against 200)
      - lane 19,062 placed; top 14,162 placed
      - 57.8% lane
      - +0.176 lane; +0.217 top
      - 0
      - +0.044 lane; +0.086 top
+     - 0
+     - 0
+   * - `release 1.1, fifth candidate <release_1_1.rst>`__
+     - 48edea0 (the top ECO's last antenna rounds at 95% of the kit's ratio), from a fresh clone with ``build/`` empty: make signoff, both levels with ``--release``
+     - sign-off, PASS at both levels under the release bars; the strict antenna deck passes; the clock-trunk check fails on one net of the top (2.88 um of Metal3)
+     - lane 19,062 placed; top 14,177 placed
+     - 57.8% lane
+     - +0.176 lane; +0.212 top
+     - 0
+     - +0.044 lane; +0.085 top
+     - 0
+     - 0
+   * - `release 1.1, latest build <release_1_1.rst>`__
+     - df400ad (trunk repair in the same rounds), in the fifth candidate's checkout: make signoff, both levels with ``--release``, make handoff
+     - sign-off, PASS at both levels under the release bars; the four goals met (top 121.50 mW, 14,177 cells); the clock-trunk check still fails on the same net
+     - lane 19,062 placed; top 14,177 placed
+     - 57.8% lane
+     - +0.176 lane; +0.216 top
+     - 0
+     - +0.044 lane; +0.085 top
      - 0
      - 0

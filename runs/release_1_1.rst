@@ -5,10 +5,15 @@ Release 1.1 keeps release 1.0.1's RTL (frozen at bb461ef), bench, outlines
 and locked limits, and changes the flow at both levels so that cells and
 power that serve no check go. This record gives the trials that decided each
 change: lane runs 16 to 18, top run 14 and three release candidates built from
-clean checkouts, none of which passed every check at both levels, and release
-1.1 (ce4ff7a, the fourth), which the sign-off command signs off at both levels
-under its release bars with the four goals met, and on whose top the project's
-strict antenna deck still finds two gates at a ratio of 200.1 against 200.
+clean checkouts, none of which passed every check at both levels; a fourth
+candidate (fce41fc, with its record ce4ff7a), which the sign-off command signs
+off at both levels under its release bars with the four goals met, but on
+whose top the project's strict antenna deck found one gate at a ratio of 200.06
+against 200; the antenna margin of the top's ECO that followed (48edea0),
+whose build from a fresh clone with ``build/`` empty passed that deck but
+failed the clock-trunk check on one net of the top; and the trunk repair of
+df400ad, built in the same checkout, which left that net as it was. Release 1.1
+is not complete.
 Lane runs 13 to 15 came before (``runs/lane_13_14_recovery.rst``).
 
 Every lane and top run here used ``LANE_CORES=6``, ``TOP_CORES=8`` and
@@ -16,7 +21,7 @@ Every lane and top run here used ``LANE_CORES=6``, ``TOP_CORES=8`` and
 power is its workload power on the released bench's workload run, and the
 groups come from ``make cell-counts`` on its per-instance power.
 
-The changes, as they stand at fce41fc
+The changes, as they stand at 48edea0
 -------------------------------------
 
 * Tie cells shared (``flow/common/share_ties.tcl``, both levels, after
@@ -48,7 +53,9 @@ The changes, as they stand at fce41fc
   three or more go, and every net is routed afresh.
 * Top ECO (``flow/tep_top/eco.tcl``): antenna diodes on its fresh global routes
   with the global-route stage's 30% margin, and up to three more antenna rounds
-  after the detailed route's three.
+  after the detailed route's three. Since 48edea0 those three rounds judge each
+  metal layer's cumulative ratio against 95% of the kit's 200 (section
+  "Fourth release candidate: ce4ff7a").
 
 Judged at the clock tree
 ------------------------
@@ -510,8 +517,8 @@ them out needs a timing and slew check afterwards and another route, which
 was not tried. Release 1.0.1's lane gave the same picture (291, 55 and 246
 of its placement, repair_design and setup buffers).
 
-Release 1.1: ce4ff7a
---------------------
+Fourth release candidate: ce4ff7a
+---------------------------------
 
 The fourth candidate's flow is fce41fc. A clean checkout of it, with
 ``build/`` empty, ran ``make signoff`` (``LANE_CORES=6 TOP_CORES=8
@@ -558,13 +565,60 @@ The project's own checks on the release layouts::
    check_antenna_strict: FAIL, 5 of 31 items failed   (top)
    checks: failed: check-antenna-strict
 
-The strict antenna deck finds two gates at a ratio of 200.1 against 200 on
-Metal3 and the layers above, at (2790.67, 1120.03) um, inside the derandomizer
-SRAM ``u_derand_ram_1`` beside its pins ``A_DIN[7]`` (driven by a hold cell)
-and ``A_BM[6]``; which of its nets it is was not traced. The sign-off command's
-own antenna check passed on the same layout. So release 1.1 is signed off by
-the sign-off command but fails one of the project's own checks, and ``make
-signoff`` passed 9 of its 10 steps.
+The strict antenna deck finds one gate at a ratio of 200.06 against 200 on
+Metal3 (the deck lists its two poly fingers, at (2790.67, 1120.03) and
+(2790.67, 1121.65) um, and repeats them on every higher metal). The sign-off
+command's own antenna check passed on the same layout. So ce4ff7a is signed
+off by the sign-off command but fails one of the project's own checks, and
+``make signoff`` passed 9 of its 10 steps; it was first named release 1.1 on
+that footing, and release 1.1 is now 48edea0 (below).
+
+The markers were traced afterwards on ce4ff7a's final database: the gate is
+input A of ``place10643``, an sg13g2_buf_2 of the global placement's repair,
+placed 70 um north of the derandomizer SRAM ``u_derand_ram_1`` (the first
+record here put the point inside that SRAM; it is not). Its net, ``net3008``,
+runs from the Q of ``u_passthrough.pt_out[88]`` to that buffer and to the scan
+input of ``pt_out[106]``, and the driver joins it only on Metal4, so the gate
+sees about 200 um of Metal3 with no diffusion below it. OpenROAD's checker,
+``check_antennas -net net3008 -verbose``, reads the same gate at a cumulative
+ratio of 199.37 on Metal3, under the 200 that its antenna rounds repair to.
+OpenROAD takes no ``-ratio_margin`` once the nets are routed in detail: on that
+database, ``repair_antennas -ratio_margin 5`` and ``-ratio_margin 50`` both
+found 0 violations. With each metal layer's cumulative ratio set to 190 in the
+session's copy of the rules (``dbTechLayerAntennaRule setCAR``), the same
+check found 10 nets over, ``net3008`` among them, and ``repair_antennas`` put
+in 11 diodes.
+
+48edea0 therefore judges the three antenna rounds of the top's ECO that follow
+the route's own three against 95% of the kit's ratio, and sets the kit's
+figure back before the database is written and before the ECO's last
+``check_antennas``, which reports at 200. It changes no other stage, and no
+input of the lane.
+
+Trial on the fourth candidate's build: in the build of ce4ff7a, with the
+checkout moved to 48edea0, ``make TOP_LANE_STAGE=final top-eco`` ran the ECO
+alone (``make -o`` on the top's final stamp, whose clock-tree stamp the first
+start of ``make handoff`` had removed; the route and final databases were the
+release build's). From the ECO's log::
+
+   [INFO ANT-0002] Found 6 net violations.      (the route's three rounds: 6, 3, 3 nets)
+   trunk route: 13 iterations, 3 antenna rounds
+   [INFO ANT-0002] Found 11 net violations.     (at 190: 13 diodes)
+   [INFO ANT-0002] Found 3 net violations.      (3 diodes)
+   [INFO ANT-0002] Found 1 net violations.      (1 diode)
+   eco: antennas: 3 more rounds after the route's
+   [INFO ANT-0002] Found 1 net violations.      (at 190: place10510/A, 190.53 on Metal3)
+   [INFO ANT-0002] Found 0 net violations.      (at 200)
+   eco: after: setup WNS 0.212 ns, hold WNS 0.034 ns
+
+``signoff run signoff/tep_top.toml`` on that top (its own ``--out``) gave
+``SIGNOFF PASS tep_top: 30 passed``, with the record's 18 items passed
+(power 121.5 mW, placed cells 14,177, setup +0.212 ns, hold +0.085 ns), and
+``scripts/check_antenna_strict.py --level tep_top`` gave
+``check_antenna_strict: PASS, 0 of 31 items failed`` (0 distinct places carry
+a marker). The route's own rounds went as in ce4ff7a's ECO (6, 3 and 3 nets,
+one left), where one more round at 200 had put in 2 diodes; the rounds at 190
+put in 17, so the top has 15 more placed cells (14,177 against 14,162).
 
 ``make handoff`` was first started without ``TOP_LANE_STAGE=final``. It took
 the placed lane's views and began to build the top again from its synthesis,
@@ -584,12 +638,137 @@ The flat skew across both levels is 0.593 ns at the slow corner, 7 ps inside
 its limit: release 1.0.1 had 0.523 ns. The derandomizer's SRAM clock and its
 low word's registers set it.
 
+Fifth release candidate: 48edea0
+--------------------------------
+
+A fresh clone of 48edea0 with ``build/`` empty ran ``make signoff``
+(``LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6``). Its lane was lane run 18's
+again: the lane's final database and its slow-corner view for the top have the
+same sha256 as in ce4ff7a's build (the two files compared), and its GDS
+differs in the header's date. Its top's ECO database, DEF and netlist have the
+same sha256 as the trial's above. 9 of the 10 steps passed::
+
+   SIGNOFF PASS tep_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tep_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   check_antenna_strict: PASS, 0 of 31 items failed      (lane)
+   check_antenna_strict: PASS, 0 of 31 items failed      (top)
+   check_clock_trunks: PASS, 0 of 193 items failed       (lane)
+   FAIL  clknet_5_10_0_clk_regs  337.4 um (Metal3 3.4, Metal4 178.0, Metal5 156.0), 2 shapes off the rule (limit 0), first segment on Metal3 (1925.76, 1007.58) to (1928.64, 1007.58), width 0.2 um
+   check_clock_trunks: FAIL, 1 of 236 items failed       (top)
+   PASS  skew/func/slow_1p08V_125C  0.596 ns (limit 0.6 ns), 2.966 ns at u_derand_ram_1.u_macro/A_CLK, 2.370 ns at u_derandomizer.low_word[12]$_DFF_P_/CLK
+   signoff: 9 steps passed; failed: own checks
+
+The record held at both levels (the top's 18 items within their tolerances),
+so it was not written again; ``signoff run --release`` at both levels, with
+their own ``--out``, gave the same two SIGNOFF PASS lines. Every other own
+check passed (clock slew, flat timing, TopMetal2, IR sum, scan shift, reset X,
+floorplan, and the checks' bad inputs). ``make handoff`` was not run on this
+build.
+
+The trunk that failed is the net from ``clkbuf_5_10_0_clk_regs`` to seven
+leaf buffers. At ``clkbuf_leaf_208_clk_regs/A`` (1928.25 to 1929.19, 1007.40
+to 1007.76 um) two other nets had Metal4 over the pin (``net10802`` with a via
+to Metal5 on it, and ``u_top_registers.pending_lane[1]``), and the trunk came
+down from Metal5 to Metal3 at x = 1925.76 um and ran 2.88 um of Metal3 to the
+pin; the rule allows such a wire only within 2 um of the pin. In ce4ff7a's
+layout the same trunk came down at 1927.68 um (0.96 um of Metal3). The
+route's own three antenna rounds are the same in the builds of ce4ff7a,
+48edea0 and df400ad (the same nets and diodes in their logs); df400ad's ECO
+log shows the trunk coming down at 1926.24 um after them, so the jog came from
+those rounds, and ce4ff7a's one further round at 200 moved it to 1927.68 um
+where 48edea0's three at 190 left it at 1925.76 um.
+
+df400ad therefore adds a trunk repair to the same rounds
+(``flow/tep_top/trunk_repair.tcl``): after each round, each trunk net (rule
+``clock_trunk``) with a wire or via below Metal4 outside 2 um of its pins, by
+the same reading as the trunk check, has its wire taken up, together with
+every other signal net that has wiring on Metal2 to Metal4 within 1 um of the
+pin that the stray shape serves, and the next round routes them afresh. A
+fourth round is allowed for that alone. On 48edea0's ECO database it found
+this one net and took up ten.
+
+Two trials in a scratch OpenROAD session at 6 threads, on a copy of that
+database after one repair route, did not take the trunk off Metal3:
+
+* the ten nets taken up and one detailed route in the trunk router's steps
+  (``trunk_route_run``): every net came back as it was, the trunk's 2.88 um of
+  Metal3 included;
+* the same, with the instance pins of the nine other nets taken off them for a
+  first route and put back for a second: the trunk again came down at
+  x = 1925.76 um. So the other nets' wiring over the pin is not what sends it
+  there. Its guides near the pin (Metal4 and Metal5 over x = 1922.4 to 1929.6
+  um, and the pin's box grown by 1 um on Metal1 to Metal4) allow a straight
+  drop; the cause was not found.
+
+The build of df400ad below runs the first form, the one committed.
+
+Latest build: df400ad
+---------------------
+
+The checkout of the fifth candidate's build, moved to df400ad, ran ``make
+signoff`` again (``LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6``): the top's ECO
+and every step after it ran anew, and the stages before it were up to date.
+In the ECO, the route's own three antenna rounds had already left the trunk
+off the rule (coming down at x = 1926.24 um), and the four rounds after them
+found it each time and took up 11, 10, 10 and 10 nets around it::
+
+   eco: trunks: clknet_5_10_0_clk_regs off the trunk rule: {segment Metal3 1926240 1007580 1928640 1007580} {via Metal3 1926240 1007580 1926240 1007580}
+   eco: trunks: 11 nets taken up to route again
+   eco: antennas: 4 more rounds after the route's
+   eco: trunks: 1 nets off the trunk rule after them: clknet_5_10_0_clk_regs
+   eco: after: setup WNS 0.216 ns, hold WNS 0.034 ns
+
+From ``make signoff`` and the two ``signoff run --release`` runs beside it::
+
+   SIGNOFF PASS tep_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tep_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   check_clock_trunks: PASS, 0 of 193 items failed       (lane)
+   FAIL  clknet_5_10_0_clk_regs  337.4 um (Metal3 3.4, Metal4 178.0, Metal5 156.0), 2 shapes off the rule (limit 0), first segment on Metal3 (1925.76, 1007.58) to (1928.64, 1007.58), width 0.2 um
+   check_clock_trunks: FAIL, 1 of 236 items failed       (top)
+   PASS  slew/func/slow_1p08V_125C  0.171 ns (limit 0.4 ns), worst at clkbuf_0_gen_page\[0\].u_page.gen_tap\[0\].tap_clk/A, 0 of 2725 clock-tree pins over
+   PASS  slew/func/slow_1p08V_125C  0.2348 ns (limit 0.4 ns), worst at u_lane_2_clock_buffer11893/A, 0 of 3719 clock-tree pins over
+   PASS  setup/func/slow_1p08V_125C  WNS 0.176 ns, TNS 0.000 ns (limit 0)
+   PASS  hold/func/fast_1p32V_m40C  WNS 0.024 ns, TNS 0.000 ns (limit 0)
+   PASS  insertion/func/slow_1p08V_125C  3.140 ns (limit 5.1 ns), at u_derand_ram_1.u_macro/A_CLK
+   PASS  skew/func/slow_1p08V_125C  0.595 ns (limit 0.6 ns), 2.965 ns at u_derand_ram_1.u_macro/A_CLK, 2.369 ns at u_derandomizer.low_word[12]$_DFF_P_/CLK
+   check_antenna_strict: PASS, 0 of 31 items failed      (lane)
+   check_antenna_strict: PASS, 0 of 31 items failed      (top)
+   check_topmetal2: PASS, 0 of 2 items failed            (each level)
+   check_ir_sum: PASS, 0 of 2 items failed
+   check_scan_shift: PASS, 0 of 11 items failed
+   checks: failed: check-clock-trunks
+   signoff: 9 steps passed; failed: own checks
+
+The record held at both levels (the top's 18 items within their tolerances:
+power 121.50 mW, 14,177 placed cells, setup +0.216 ns, hold +0.085 ns), so it
+was not written again. The lock check is not applicable in these runs because
+the checkout has no locked copy beside it; ``signoff lock`` passes in the
+project's working checkout. ``make handoff TOP_LANE_STAGE=final`` then wrote
+the views of this build (both levels' GDS, LEF, netlist, Liberty and SPEF at
+each corner, and the constraints) and failed, as it is written to, on the
+clock-trunk check (``check_clock_trunks: FAIL, 1 of 236 items failed``),
+before the two trunk reports were copied beside the views.
+
+``make top-picture`` was then first run without ``TOP_LANE_STAGE=final``, the
+trap that ``make handoff`` met in ce4ff7a's build: it wrote the lane views
+from the placed lane, built the top's synthesis, floorplan and placement again
+on them, and stopped with an error in the clock-tree stage; the route, final
+and ECO results were not touched. ``make TOP_LANE_STAGE=final
+top-lane-views`` wrote the views again from the final lane, and the sha256 of
+all twelve build files among the inputs of the top's ``--release`` run (the
+end-of-life libraries, the lane views and GDS, the top's synthesized netlist,
+its ECO database and GDS) equal the ones in its report. The picture
+(``runs/top_routed.png``) was then made with ``make TOP_LANE_STAGE=final
+top-picture`` and ``make -o`` on the top's ECO stamp. This build's top stages
+up to placement are left as that run wrote them.
+
 Before and after
 ~~~~~~~~~~~~~~~~
 
 From the sign-off runs and ``make cell-counts`` (workload power from the
-sign-off command's per-instance power) on release 1.0.1's layouts and release
-1.1's:
+sign-off command's per-instance power) on release 1.0.1's layouts and those
+of release 1.1's latest build, df400ad (its lane the same as every build's
+since fce41fc):
 
 .. list-table:: Lane
    :header-rows: 1
@@ -657,7 +836,7 @@ sign-off command's per-instance power) on release 1.0.1's layouts and release
      - 27.38
    * - clock tree buffers: cells, mW
      - 694, 11.92
-     - 621, 7.54
+     - 621, 7.55
    * - clock delay buffers: cells, mW
      - 29, 0.77
      - 23, 0.61
@@ -672,30 +851,30 @@ sign-off command's per-instance power) on release 1.0.1's layouts and release
      - 360
    * - antenna diodes
      - 996
-     - 1,060
+     - 1,075
    * - placed standard cells
      - 16,467
-     - 14,162
+     - 14,177
    * - cell area (um2)
      - 318,454
-     - 291,719
+     - 291,801
    * - setup, hold at sign-off (ns)
      - +0.103, +0.067
-     - +0.217, +0.086
+     - +0.216, +0.085
    * - flat timing: setup at slow, hold at fast (ns)
      - +0.086, +0.044
      - +0.176, +0.024
    * - flat insertion, skew at slow (ns)
      - 3.312, 0.523
-     - 3.139, 0.593
+     - 3.140, 0.595
    * - worst clock-pin slew, slow (ns)
      - 0.179
      - 0.235
    * - mean ``clk`` arrival at the port registers, slow and fast (ns)
      - 2.92, 1.25
-     - 2.695, 1.141
+     - 2.694, 1.141
 
 The four goals: lane 23.53 mW (at most 24.0) and 19,062 placed cells (at most
-19,300); top 121.50 mW (at most 126.0) and 14,162 (at most 14,500). The whole
-block holds 4 x 19,062 + 14,162 = 90,410 placed standard cells, against
+19,300); top 121.50 mW (at most 126.0) and 14,177 (at most 14,500). The whole
+block holds 4 x 19,062 + 14,177 = 90,425 placed standard cells, against
 99,415 in release 1.0.1.

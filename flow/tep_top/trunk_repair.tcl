@@ -6,17 +6,21 @@
 # net. A trunk net is one with the clock_trunk rule (flow/common/clock_trunks.tcl).
 #
 # The detailed router follows the trunks' guides (flow/common/trunk_guides.tcl)
-# at ten times the cost of leaving them, but where another net's Metal4 and
-# Metal2 wires stand over a leaf buffer's input it still comes down to Metal3
-# beside the pin and runs to it: the first release 1.1 top with the ECO's
-# antenna margin (48edea0) had clknet_5_10_0_clk_regs come down 2.5 um west of
-# clkbuf_leaf_208_clk_regs/A, with Metal4 of two other nets over the pin.
+# at ten times the cost of leaving them, and still came down to Metal3 beside a
+# leaf buffer's input now and then: the top of 48edea0 had
+# clknet_5_10_0_clk_regs come down 2.5 um west of clkbuf_leaf_208_clk_regs/A,
+# with Metal4 of two other nets over the pin. Taking up the trunk and the nets
+# around the pin did not change that route: in df400ad's build the four rounds
+# left it as it was, and neither did a route with the other nets' pins taken
+# off first (runs/release_1_1.rst). The repair is kept as the ECO's report of
+# trunks off the rule; the cause of that route was not found.
 
 set ::trunk_access_um 2.0
 
-# Segments, vias and patches of a wire below Metal4, as
-# {kind layer x0 y0 x1 y1}; a via is named by its bottom layer
-proc trunk_low_shapes {wire} {
+# Segments, vias and patches of a wire, from its path encoding, as
+# {kind bottom top x0 y0 x1 y1}: a segment or patch has its layer as bottom and
+# top, a via its two layers
+proc trunk_wire_shapes {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer NULL
@@ -33,8 +37,8 @@ proc trunk_low_shapes {wire} {
       set last {}
     } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
       set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && $point ne $last && [$layer getName] ni {Metal4 Metal5}} {
-        lappend found [list segment [$layer getName] {*}$last {*}$point]
+      if {[llength $last] && $point ne $last} {
+        lappend found [list segment [$layer getName] [$layer getName] {*}$last {*}$point]
       }
       set last $point
     } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
@@ -45,21 +49,30 @@ proc trunk_low_shapes {wire} {
       }
       set bottom [$via getBottomLayer]
       set top [$via getTopLayer]
-      if {[$bottom getName] ni {Metal4 Metal5}} {
-        lappend found [list via [$bottom getName] {*}$last {*}$last]
-      }
+      lappend found [list via [$bottom getName] [$top getName] {*}$last {*}$last]
       if {[$layer getName] eq [$bottom getName]} {
         set layer $top
       } else {
         set layer $bottom
       }
     } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      if {[$layer getName] ni {Metal4 Metal5}} {
-        lappend found [list patch [$layer getName] {*}$last {*}$last]
-      }
+      lappend found [list patch [$layer getName] [$layer getName] {*}$last {*}$last]
     }
   }
   return $found
+}
+
+# The shapes of a wire below Metal4, as {kind layer x0 y0 x1 y1}; a via is named
+# by its bottom layer
+proc trunk_low_shapes {wire} {
+  set low {}
+  foreach shape [trunk_wire_shapes $wire] {
+    lassign $shape kind bottom top x0 y0 x1 y1
+    if {$bottom ni {Metal4 Metal5}} {
+      lappend low [list $kind $bottom $x0 $y0 $x1 $y1]
+    }
+  }
+  return $low
 }
 
 # Whether every point of a segment (or a via or patch) lies in the union of
@@ -218,41 +231,14 @@ proc trunk_take_up {off} {
 # Segments and vias of a wire on every layer, as {layer x0 y0 x1 y1}; a via
 # counts on both its layers
 proc trunk_all_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set last {}
-  set found {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                      $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set last {}
-    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last]} {
-        lappend found [list [$layer getName] {*}$last {*}$point]
-      }
-      set last $point
-    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } else {
-        set via [$decoder getVia]
-      }
-      set bottom [$via getBottomLayer]
-      set top [$via getTopLayer]
-      lappend found [list [$bottom getName] {*}$last {*}$last] [list [$top getName] {*}$last {*}$last]
-      if {[$layer getName] eq [$bottom getName]} {
-        set layer $top
-      } else {
-        set layer $bottom
-      }
+  set all {}
+  foreach shape [trunk_wire_shapes $wire] {
+    lassign $shape kind bottom top x0 y0 x1 y1
+    if {$kind eq "segment"} {
+      lappend all [list $bottom $x0 $y0 $x1 $y1]
+    } elseif {$kind eq "via"} {
+      lappend all [list $bottom $x0 $y0 $x1 $y1] [list $top $x0 $y0 $x1 $y1]
     }
   }
-  return $found
+  return $all
 }

@@ -11,18 +11,20 @@ block is built in two levels on IHP SG13G2, closed on a derived end-of-life
 library: four hardened lanes (`tep_lane`) and the top (`tep_top`), with ten
 SRAMs.
 
-![The routed top of release 1.1 (make top-picture): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
+![The routed top of release 1.1's latest build, df400ad (make top-picture): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
-**Status:** release 1.1 (commit ce4ff7a) is signed off by the sign-off
-command: SIGNOFF PASS at both levels under its release bars, with release 1.1's
-four power and cell goals met (section Release 1.1). One of the project's own
-checks fails on it: the strict antenna deck finds two gates behind a
-derandomizer SRAM input of the top at a ratio of 200.1 against 200, so `make
-signoff` passed 9 of its 10 steps and release 1.1 is not complete. Release
-1.0.1 (commit d25c37a), whose own checks all pass, stays buildable from its
-commit. The table below gives release 1.0.1's measured figures and the run
-each comes from; the section Release 1.1 gives release 1.1's against them, and
-the open items follow.
+**Status:** release 1.1 is not complete. Its latest build, of commit df400ad
+from a fresh clone with `build/` empty, is signed off by the sign-off command:
+SIGNOFF PASS at both levels under its release bars, with release 1.1's four
+power and cell goals met (section Release 1.1). One of the project's own checks
+fails on its top: the clock-trunk check finds one trunk net of the top with
+2.9 um of Metal3 beside a leaf buffer, where the rule allows wiring off Metal4
+and Metal5 only within 2 um of a pin, so `make signoff` passed 9 of its 10
+steps. The strict antenna deck, which failed the first release 1.1 build
+(ce4ff7a), passes from 48edea0 on. Release 1.0.1 (commit d25c37a), whose own
+checks all pass, stays buildable from its commit. The table below gives release
+1.0.1's measured figures and the run each comes from; the section Release 1.1
+gives release 1.1's against them, and the open items follow.
 
 Release 1.0 (bbb49ce) repeated on this machine at the paths it was built at, but
 a clean rebuild on a second machine of the same kind failed the top's record
@@ -74,10 +76,11 @@ uncertainty.
 
 ## Release 1.1
 
-Release 1.1 is commit ce4ff7a: the flow of fce41fc and the record of its
-layouts. The sign-off command signs it off at both levels; the project's strict
-antenna check does not pass on its top (below). It keeps release 1.0.1's RTL, bench, outlines and locked limits, and
-recovers power and cells that serve no check (`runs/release_1_1.rst`):
+Release 1.1 keeps release 1.0.1's RTL, bench, outlines and locked limits, and
+recovers power and cells that serve no check (`runs/release_1_1.rst`). It is
+not complete: no build of it has passed every one of the project's own checks.
+Its latest build is of df400ad (below); the first, ce4ff7a, was named release
+1.1 while its top failed the strict antenna deck. Its flow:
 
 - Tie cells shared: each tie cell takes the loads of the other tie cells of its
   kind within 50 um, up to the Liberty fanout limit of 8
@@ -98,7 +101,12 @@ recovers power and cells that serve no check (`runs/release_1_1.rst`):
 - Chains of rebuffer cells that the setup repair strings at global route are
   taken out (`flow/common/rebuffer_chains.tcl`).
 - The top's ECO places antenna diodes on its global routes and runs up to
-  three more antenna rounds.
+  three more antenna rounds, which judge each metal layer's cumulative ratio
+  against 95% of the kit's 200 (48edea0): the strict antenna deck read one
+  gate of ce4ff7a's top at 200.06 where OpenROAD's checker read 199.37. The
+  same rounds route again a clock trunk left off the trunk rule, with the
+  other nets' wiring over its pin taken up (df400ad); on the top of df400ad
+  that did not take the trunk off Metal3.
 - The four targets stand as `[[goal]]`s in `signoff/tep_lane.toml` and
   `signoff/tep_top.toml`.
 
@@ -107,46 +115,54 @@ recovers power and cells that serve no check (`runs/release_1_1.rst`):
 | lane workload power | 26.57 mW | 23.53 mW | at most 24.0 mW |
 | top workload power with its four lanes | 138.98 mW | 121.50 mW | at most 126.0 mW |
 | lane placed standard cells | 20,737 | 19,062 | at most 19,300 |
-| top placed standard cells, own logic | 16,467 | 14,162 | at most 14,500 |
-| all placed standard cells | 99,415 | 90,410 | |
+| top placed standard cells, own logic | 16,467 | 14,177 | at most 14,500 |
+| all placed standard cells | 99,415 | 90,425 | |
 | lane setup, hold at sign-off | +0.078, +0.126 ns | +0.176, +0.044 ns | met |
-| top setup, hold at sign-off | +0.103, +0.067 ns | +0.217, +0.086 ns | met |
+| top setup, hold at sign-off | +0.103, +0.067 ns | +0.216, +0.085 ns | met |
 | flat timing across both levels: setup at slow, hold at fast | +0.086, +0.044 ns | +0.176, +0.024 ns | met |
-| flat clock insertion, skew at slow | 3.312, 0.523 ns | 3.139, 0.593 ns | 5.1, 0.6 ns |
+| flat clock insertion, skew at slow | 3.312, 0.523 ns | 3.140, 0.595 ns | 5.1, 0.6 ns |
 | worst clock-tree pin slew at slow, lane and top | 0.167, 0.179 ns | 0.171, 0.235 ns | 0.4 ns |
 | clock tree buffers, delay cells, dummy loads in the lane | 7.30, 1.14, 0.56 mW | 5.06, 1.02, 0 mW | |
 | tie cells, lane and top | 1,372 and 2,441 | 223 and 360 | |
 | hold cells, lane and top | 656 and 880 | 214 and 835 | |
 | static IR drop, lane and top, VDD | 0.052%, 0.066% | 0.042%, 0.064% | 1.0% each |
 
-How it was built and released: a clean checkout of fce41fc, with `build/`
-empty, ran `make signoff`. Its lane and top passed every check but the record,
-whose figures the recovery moves, and the levels check, which read the lane's
-record. `signoff run --record` at each level then wrote `runs/signoff.csv`
-(021feb0, ce4ff7a); the commits since fce41fc change only `runs/`, `doc/`
-and the README, so no stage's input changed. At ce4ff7a the same checkout ran
-`make signoff` again (every flow stage up to date; the sign-off runs and own
-checks anew): 9 of its 10 steps passed, and the own checks failed on the
-strict antenna deck at the top, two markers at a ratio of 200.1 against 200
-behind one of `u_derand_ram_1`'s inputs (every other own check passed: clock
-trunks, clock slew, flat timing, TopMetal2, IR sum, scan shift, reset X,
-floorplan, and the checks' bad inputs). Beside it, `signoff run signoff/tep_lane.toml
---release` and `signoff run signoff/tep_top.toml --release` gave SIGNOFF PASS
-(29 and 30 checks passed), and `make handoff TOP_LANE_STAGE=final` wrote the
-views, after a first start without `TOP_LANE_STAGE=final` that the run record
-describes. `signoff lock`
-passes with the bench as released.
+The release 1.1 column is df400ad's build, whose lane is the same as in every
+build since fce41fc.
 
-What stays open for release 1.1: the strict antenna deck's two markers at the
-top (ratio 200.1 against 200), which the sign-off command's antenna check does
-not see; the flat skew is 7 ps inside its 0.6 ns limit
+How it was built: a fresh clone of 48edea0, with `build/` empty, ran `make
+signoff` (`LANE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6`). Both levels gave SIGNOFF
+PASS with the record held (29 and 30 checks), the strict antenna deck passed
+at both levels, and the own checks failed on one clock trunk of the top,
+`clknet_5_10_0_clk_regs`, with 2.88 um of Metal3 beside `clkbuf_leaf_208_clk_regs/A`.
+The same checkout, moved to df400ad, ran `make signoff` again: the top's ECO
+and every later step ran anew, the earlier stages were up to date. Both levels
+gave SIGNOFF PASS again, and `signoff run --release` at both levels, each with
+its own `--out`, gave SIGNOFF PASS (29 and 30 checks passed). The own checks
+failed on the same trunk (2.88 um of Metal3 again); every other own check
+passed (the strict antenna deck at both levels, clock slew, flat timing,
+TopMetal2, IR sum, scan shift, reset X, floorplan, and the checks' bad
+inputs). `make handoff TOP_LANE_STAGE=final` wrote the views of df400ad's
+build (GDS, LEF, netlist, Liberty and SPEF at each corner, constraints) and
+then failed, as it is written to, on the clock-trunk check, before the trunk
+reports joined the views. The commit after df400ad corrects the comment at the head of
+`flow/tep_top/trunk_repair.tcl` and decodes wires there in one procedure in
+place of two copies; on df400ad's ECO database the new procedures gave the same
+shapes for the first 3,001 nets and the same trunk found off the rule. It
+changes the content hash of the top's ECO stage, so `make` at a later commit
+runs that stage again, and that run has not been made. `signoff lock` passes with the bench as released.
+
+What stays open for release 1.1: the clock-trunk check at the top (one net of
+236, 0.88 um of Metal3 past the 2 um of pin access); the trunk repair of
+df400ad did not change that route, and two trials with the other nets taken
+up did not either (`runs/release_1_1.rst`). The flat skew is 0.595 ns at the slow corner, 5 ps inside its 0.6 ns limit
 (0.523 ns in release 1.0.1), set by the derandomizer's SRAM clock and its low
 word's registers, so a small change of the top's tree can take it over, as in
 the first candidate (0.603 ns). The lane's setup at sign-off varied by up to
 0.15 ns between runs of the same kind before the setup margin. No buffer of the
 placement, repair_design or setup classes was removed: `make buffer-duty`
 finds, by estimate, 591 of the lane's and 184 of the top's serving no fanout,
-timing, reach or port need. A fully fresh clone of ce4ff7a was not built.
+timing, reach or port need.
 
 ## Release 1.0.1
 
@@ -219,8 +235,8 @@ README, `doc/` and `runs/`.
 
 ## What is open
 
-Both levels of release 1.1 are signed off by the sign-off command, and one of
-the project's own checks fails on its top. `signoff/pending` lists one item of the project's own, which no check of the
+Both levels of release 1.1's latest build are signed off by the sign-off
+command, and one of the project's own checks fails on its top. `signoff/pending` lists one item of the project's own, which no check of the
 command judges. What stays
 short of the plan or was not run:
 
@@ -231,10 +247,10 @@ short of the plan or was not run:
   in another order (`signoff/pending`). The lane's global-route database differs
   in bytes between checkouts at paths of other lengths, with the same design in
   it. Release 1.0.1 was not built on the second machine.
-- Release 1.1: not complete, since the strict antenna deck fails at the top by
-  a ratio of 0.1; see the open items at the end of its section.
-- Size: 90,410 placed standard cells in all in release 1.1 (19,062 a lane and
-  14,162 in the top's own logic) against the planned about 84,500; release
+- Release 1.1: not complete, since the clock-trunk check fails at the top on
+  one net; see the open items at the end of its section.
+- Size: 90,425 placed standard cells in all in release 1.1 (19,062 a lane and
+  14,177 in the top's own logic) against the planned about 84,500; release
   1.0.1 had 99,415. The specification's section Sizing gives them by origin.
 - Lane enable: the `lane_enable` run now toggles LANE_EN against live pulses at
   every phase on timed writes (review table, row R4), but always for all four
@@ -247,9 +263,9 @@ short of the plan or was not run:
   whose every point lies within 2 um of one of the two pins counts as pin
   access (doc/checks.rst, section Clock trunks). Under the old reading lane
   run 12 had one such net, `delaynet_24_clk` (2.9 um of Metal3).
-- The top's ECO stage takes about 50 minutes at 8 threads, because each of its
-  antenna rounds routes the whole layout again so that the trunks keep to their
-  guides.
+- The top's ECO stage takes about 75 minutes at 8 threads (df400ad's build),
+  because each of its antenna and trunk rounds routes the whole layout again so
+  that the trunks keep to their guides.
 
 ## RTL freeze
 
@@ -277,6 +293,7 @@ Other targets:
 | `make lane-place`, `make top-place` | one level through placement |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make handoff TOP_LANE_STAGE=final` | GDS, LEF, Liberty, netlist, SPEF, SDC and the clock-trunk report of both levels under `build/handoff/`; without `TOP_LANE_STAGE=final` it builds the top again on the placed lane's views |
+| `make top-picture TOP_LANE_STAGE=final` | the layout picture of the top's final GDS, `build/tep_top/top_routed.png`; without `TOP_LANE_STAGE=final` it too builds the top again on the placed lane's views |
 | `make checks-cases` | each of the project's own checks on its bad input |
 | `make top-drc-full` | the kit's full DRC deck, extra rules included, on the top's final GDS (about 40 minutes) |
 | `make cell-counts` | each level's final cells by the flow step that added them, with their area and workload power from the sign-off run, under `build/checks/cell_counts/` |
