@@ -14,7 +14,7 @@ SRAMs.
 ![The routed top of release 1.1's latest build, df400ad (make top-picture): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
 **Status:** release 1.1 is not complete. Its latest build, of commit df400ad
-from a fresh clone with `build/` empty, is signed off by the sign-off command:
+(a fresh clone of 48edea0 with `build/` empty, then moved to df400ad), is signed off by the sign-off command:
 SIGNOFF PASS at both levels under its release bars, with release 1.1's four
 power and cell goals met (section Release 1.1). One of the project's own checks
 fails on its top: the clock-trunk check finds one trunk net of the top with
@@ -153,7 +153,7 @@ changes the content hash of the top's ECO stage, so `make` at a later commit
 runs that stage again, and that run has not been made. `signoff lock` passes with the bench as released.
 
 What stays open for release 1.1: the clock-trunk check at the top (one net of
-236, 0.88 um of Metal3 past the 2 um of pin access); the trunk repair of
+236, whose 2.88 um of Metal3 reach 0.49 um past the 2 um of pin access); the trunk repair of
 df400ad did not change that route, and two trials with the other nets taken
 up did not either (`runs/release_1_1.rst`). The flat skew is 0.595 ns at the slow corner, 5 ps inside its 0.6 ns limit
 (0.523 ns in release 1.0.1), set by the derandomizer's SRAM clock and its low
