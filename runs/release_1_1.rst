@@ -698,7 +698,17 @@ database after one repair route, did not take the trunk off Metal3:
   x = 1925.76 um. So the other nets' wiring over the pin is not what sends it
   there. Its guides near the pin (Metal4 and Metal5 over x = 1922.4 to 1929.6
   um, and the pin's box grown by 1 um on Metal1 to Metal4) allow a straight
-  drop; the cause was not found.
+  drop.
+
+A third trial, after df400ad's build, on the second trial's result: the
+trunk's wire alone taken up and its ``clock_trunk`` rule (double width and
+spacing on Metal4 and Metal5) taken off it, then one route at 12 threads. The
+trunk then came down straight onto the pin, with a stack of vias at
+(1928.64, 1007.58) and no Metal3 run. So the double width and spacing is what
+keeps the trunk's Metal4 off the pin's column there; a trunk with the rule on
+its long wires and default width on its last drop to the pin would be the
+next thing to try. That trial's layout is not a release candidate: the whole
+trunk lost its double width.
 
 The build of df400ad below runs the first form, the one committed.
 

@@ -12,8 +12,10 @@
 # with Metal4 of two other nets over the pin. Taking up the trunk and the nets
 # around the pin did not change that route: in df400ad's build the four rounds
 # left it as it was, and neither did a route with the other nets' pins taken
-# off first (runs/release_1_1.rst). The repair is kept as the ECO's report of
-# trunks off the rule; the cause of that route was not found.
+# off first (runs/release_1_1.rst). With the trunk's clock_trunk rule taken off,
+# a trial route brought it straight down onto the pin, so the rule's double
+# width and spacing keeps its Metal4 off the pin's column there. The repair is
+# kept as the ECO's report of trunks off the rule.
 
 set ::trunk_access_um 2.0
 

@@ -155,7 +155,9 @@ runs that stage again, and that run has not been made. `signoff lock` passes wit
 What stays open for release 1.1: the clock-trunk check at the top (one net of
 236, whose 2.88 um of Metal3 reach 0.49 um past the 2 um of pin access); the trunk repair of
 df400ad did not change that route, and two trials with the other nets taken
-up did not either (`runs/release_1_1.rst`). The flat skew is 0.595 ns at the slow corner, 5 ps inside its 0.6 ns limit
+up did not either; a third trial with the trunk's double-width rule taken off
+brought it straight down onto the pin, so a default-width last drop to the pin
+is the next thing to try (`runs/release_1_1.rst`). The flat skew is 0.595 ns at the slow corner, 5 ps inside its 0.6 ns limit
 (0.523 ns in release 1.0.1), set by the derandomizer's SRAM clock and its low
 word's registers, so a small change of the top's tree can take it over, as in
 the first candidate (0.603 ns). The lane's setup at sign-off varied by up to
