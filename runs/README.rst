@@ -529,3 +529,43 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.044 lane; +0.008 top
      - 0
      - 0
+   * - `top 15 <top_15_flat_hold_and_sram_read.rst>`__
+     - top 14's final database; ECO with 0.2 ns of hold margin behind clk input ports
+     - sign-off slack group only: fails on setup at the SRAM read; flat hold passes (+0.020 ns at fast)
+     - not counted
+     - not counted
+     - -0.010 top
+     - -0.016
+     - +0.054 top
+     - not read
+     - not run
+   * - `top 16 <top_15_flat_hold_and_sram_read.rst>`__
+     - as top 15, and a later clock (sg13g2_buf_4) for the SRAM read registers, 14 new trunk nets
+     - sign-off slack group only: passes; flat timing passes; the ECO leaves two trunk nets with Metal3
+     - not counted
+     - not counted
+     - +0.141 top
+     - 0
+     - +0.062 top
+     - not read
+     - not run
+   * - `top 17 <top_15_flat_hold_and_sram_read.rst>`__
+     - as top 16, with smaller leaf buffers in place of new trunks
+     - stopped at the ECO's detailed route (DRT-0218)
+     - not counted
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `top 18 <top_15_flat_hold_and_sram_read.rst>`__
+     - as top 16, with one register left on each leaf net (5ece633)
+     - sign-off FAIL on goals (14,590 placed cells against 14,500); flat timing passes; one trunk net with 3.3 um of Metal3; top 14's layout restored
+     - top 14,590 placed
+     - not counted
+     - +0.034 top
+     - 0
+     - +0.040 top
+     - not read
+     - 0

@@ -288,89 +288,6 @@ for {set index 1} {$index <= $stages} {incr index} {
 set added 0
 fix_slew $slew_pins
 
-# Setup at the SRAM reads. A derandomizer SRAM's read data goes straight to
-# registers whose gated clock comes about 0.9 ns before the SRAM's at the slow
-# corner, so that path's slack rests on the route of both trees: +0.010 ns at
-# sign-off in top run 14 and -0.010 ns in the first route of top run 15, on
-# u_derand_ram_1 into u_derandomizer.row_buffer. A register whose worst setup
-# path starts at an SRAM and has less than 0.1 ns gets its clock later: one
-# sg13g2_buf_4 beside it in front of its clock pin, with the other registers of
-# the same leaf net that need it. Where every load of a leaf net needs it, the
-# one with the most slack stays on the leaf net, since otherwise that net would
-# drive the new buffer alone and become a new clock trunk. In top run 16, 14
-# such trunks had the trunks' rule, and two trunk nets in the derandomizer's
-# corner were left with Metal3 wires; in top run 17, leaf buffers made smaller
-# in place of new buffers stopped the detailed router (DRT-0218, guide not
-# connected) on the trunks into two of them.
-# A register is left as it is unless every path that it launches keeps 0.3 ns
-# of setup, since the later clock takes from them. It also takes from the hold
-# of the register's inputs (about 0.05 ns at the fast corner), so the hold
-# repair below runs on the later clocks.
-set setup_target 0.1
-set skews 0
-set skew_leaves {}
-foreach pin [all_registers -data_pins] {
-  set slack [get_property $pin slack_max]
-  if {$slack eq "INF" || $slack >= $setup_target} {
-    continue
-  }
-  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$path eq ""} {
-    continue
-  }
-  set start [get_property $path startpoint]
-  if {[$start is_top_level_port] || ![is_sram [[sta::sta_to_db_pin $start] getInst]]} {
-    continue
-  }
-  set clock_pins {}
-  set late 1e9
-  foreach cell_pin [get_pins -of_objects [$pin instance]] {
-    if {[get_property $cell_pin is_register_clock]} {
-      lappend clock_pins $cell_pin
-    } elseif {[get_property $cell_pin direction] eq "output"} {
-      set value [get_property $cell_pin slack_max]
-      set late [expr {$value eq "INF" ? $late : min($late, $value)}]
-    }
-  }
-  if {[llength $clock_pins] != 1 || $late < 0.3} {
-    note [format "setup: %s at %.3f ns from %s left as it is: %d clock pins, launched paths %.3f ns" \
-      [get_full_name $pin] $slack [get_full_name $start] [llength $clock_pins] $late]
-    continue
-  }
-  set leaf [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]
-  dict lappend skew_leaves [$leaf getName] [list [lindex $clock_pins 0] $pin $slack]
-}
-dict for {leaf_name entries} $skew_leaves {
-  set leaf [$block findNet $leaf_name]
-  set loads 0
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {[llength $entries] >= $loads} {
-    set entries [lsort -real -index 2 $entries]
-    lassign [lindex $entries end] clock_pin data_pin slack
-    note [format "setup: %s at %.3f ns stays on %s, so that the leaf net keeps a register" \
-      [get_full_name $data_pin] $slack $leaf_name]
-    set entries [lrange $entries 0 end-1]
-  }
-  if {![llength $entries]} {
-    continue
-  }
-  incr skews
-  set clock_pins [lmap entry $entries {lindex $entry 0}]
-  set first [sta::sta_to_db_pin [lindex $clock_pins 0]]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $clock_pins 0]] \
-    -load_pins $clock_pins -location [lmap value [[$first getInst] getLocation] {ord::dbu_to_microns $value}] \
-    -buffer_name eco_skew_$skews -net_name eco_skew_net_$skews]
-  foreach entry $entries {
-    lassign $entry clock_pin data_pin slack
-    note [format "setup: %s from %.3f to %.3f ns with its clock behind %s, hold %.3f ns" [get_full_name $data_pin] \
-      $slack [get_property $data_pin slack_max] [get_full_name $buffer] [get_property $data_pin slack_min]]
-  }
-}
-
 # Hold. Delay cells go in front of each SRAM input that misses hold at the
 # fast corner, one at a time, until it has the margin, while setup at the slow corner
 # keeps its own margin. Only the pin's own branch gets the delay, because
@@ -408,42 +325,18 @@ foreach {iterm name} [sram_inputs] {
   add_hold_delays $pin $iterm $name $start 3
 }
 # Register inputs within 0.05 ns of missing hold at the fast corner get the
-# same treatment.
-# A register whose worst hold path starts at an input port timed on clk gets
-# 0.2 ns, and is treated below that. Those ports' budgets count from the mean
-# clock arrival, which the sign-off command takes over the top's registers and
-# the flat timing of both levels over the lanes' registers too, which arrive
-# earlier: at the fast corner the flat timing's reference came 0.089 ns before
-# the top's (top run 14), and with 0.1 ns of margin here the south sample
-# inputs read +0.008 ns in sign-off and down to -0.081 ns in the flat timing.
-# On that run the routed slack of the inputs that had delay cells was within
-# 0.03 ns of the figure here.
-set port_hold_margin 0.2
-proc main_clock_port_register {pin} {
-  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-  if {$path eq ""} {
-    return 0
-  }
-  set start [get_property $path startpoint]
-  set clock [get_property $path startpoint_clock]
-  return [expr {[$start is_top_level_port] && $clock ne "" && [get_property $clock name] eq "clk"}]
-}
+# same treatment. They are mostly the sample inputs, whose port budget moves
+# with the tree's mean arrival, and which the flat timing of both levels reads
+# up to 0.03 ns worse than sign-off.
+set hold_margin 0.1
 foreach pin [all_registers -data_pins] {
   set start [get_property $pin slack_min]
-  if {$start eq "INF" || $start >= $port_hold_margin} {
-    continue
-  }
-  if {[main_clock_port_register $pin]} {
-    set hold_margin $port_hold_margin
-  } elseif {$start < 0.05} {
-    set hold_margin 0.1
-  } else {
+  if {$start eq "INF" || $start >= 0.05} {
     continue
   }
   add_hold_delays $pin [sta::sta_to_db_pin $pin] [get_full_name $pin] $start 0
 }
-
-note "edits: $added slew buffers, $delays delay cells, $skews clock buffers for setup"
+note "edits: $added slew buffers, $delays delay cells"
 
 # Up to two rounds of legalizing, routing and measuring. Pins that the route
 # leaves over their slew limit, though they were not near it before, are

@@ -18,7 +18,8 @@ is signed off by the sign-off command: SIGNOFF PASS at both levels, with the
 four power and cell goals of release 1.1 met (section Latest build). One of the
 project's own checks fails on it: the flat timing of both levels reads hold
 at -0.081 ns at the fast corner on the south sample inputs, where the top's
-sign-off reads +0.0075 ns (`signoff/pending`). Every other own check passes,
+sign-off reads +0.0075 ns (`signoff/pending`); four ECO runs
+aimed at it gave no layout that the sign-off command passes (section What is open). Every other own check passes,
 the clock-trunk check among them with every net into a clock gate now judged
 as a trunk. Release 1.1 (power and cell recovery) is not complete, and release
 1.0.1 (commit d25c37a), whose own checks all pass, stays buildable from its
@@ -292,8 +293,13 @@ the plan or was not run:
   and -0.015 ns at the slow one on the south sample inputs' T0 registers. The
   flat timing takes the port budget's mean clock arrival over the lanes'
   registers too, which arrive earlier than the top's, and the top's ECO repairs
-  these inputs against its own estimate. A hold repair judged against the flat
-  reference was not tried.
+  these inputs against its own estimate. Top runs 15 to 18 repaired them to
+  0.2 ns of that estimate, and the flat hold then passed, but no such layout
+  was signed off: the last (its ECO is kept in commit 5ece633) also gave the
+  SRAM read registers a later clock for setup, and went to 14,590 placed cells
+  in the top's own logic against the goal of 14,500, with one trunk net left
+  with 3.3 um of Metal3 (`runs/top_15_flat_hold_and_sram_read.rst`). The
+  latest build keeps top run 14's ECO and layout.
 - `scan_en` reaches the top's far scan enables through a chain of about 60
   small buffers that placement strung for fanout, 27 ns at the slow corner, so
   the tester must change it early in the shift cycle (integration notes,
