@@ -34,23 +34,60 @@ proc tep_driver_location {net} {
   return ""
 }
 
+# Leaf nets of registers, each with its load count. A leaf that drives a clock
+# gate is left out: the tree builder puts the gates of the gated branches on
+# leaves of the free-running tree that come about 1.7 ns before the register
+# leaves at the slow corner, ahead of the gated subtrees.
 set leaves {}
 foreach net [$block getNets] {
   set loads 0
   set registers 0
+  set gates 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         incr registers
       }
     }
   }
-  if {$registers > 0 && $loads < 8 && [tep_driver_location $net] ne ""} {
-    lappend leaves $net
+  if {$registers > 0 && $gates == 0 && [tep_driver_location $net] ne ""} {
+    dict set leaves [$net getName] $loads
   }
 }
 
+proc tep_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The net that drives a net's driving buffer
+proc tep_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+# Each SRAM joins the net above the nearest leaf of its tree whose parent has
+# room under the fanout limit of 8, because the SRAM's read data needs its clock
+# early: the nets above the leaves drive only buffers, so they come one buffer
+# stage (0.21 ns at the slow corner) before the leaves. Only where no such net
+# is found does it join the nearest leaf with room. Taking the nearest leaf
+# first and its parent only if that had room, u_derand_ram_0 filled the parent
+# in top run 14 and u_derand_ram_1 stayed on the leaf, where its read data
+# reached u_derandomizer.row_buffer with +0.010 ns of setup at sign-off, and
+# -0.010 ns after the same layout was routed again in top run 15
+# (runs/top_15_flat_hold_and_sram_read.rst).
 foreach {name original} $::tep_sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm A_CLK]
@@ -58,38 +95,37 @@ foreach {name original} $::tep_sram_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach net $leaves {
+  set near {}
+  dict for {leaf_name loads} $leaves {
+    set net [$block findNet $leaf_name]
     if {[tep_tree_root $net] ne $root} {
       continue
     }
     lassign [tep_driver_location $net] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lappend near [list [expr {abs($dx - $x) + abs($dy - $y)}] $leaf_name]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $near]] {
+    lassign $entry distance leaf_name
+    set parent [tep_parent [$block findNet $leaf_name]]
+    if {$parent ne "" && [tep_load_count $parent] < 8} {
+      set best $parent
+      set what "above leaf $leaf_name"
+      break
+    }
+  }
+  if {$best eq ""} {
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $near]] {
+      lassign $entry distance leaf_name
+      if {[dict get $leaves $leaf_name] < 8} {
+        set best [$block findNet $leaf_name]
+        set what "a leaf"
+        break
+      }
     }
   }
   if {$best eq ""} {
     error "cts_finish: no leaf of $original has room for $name/A_CLK"
-  }
-  # One level up the tree where that net has room, because the SRAM's read
-  # data needs its clock early
-  set parent ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set parent_loads 0
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr parent_loads
-    }
-  }
-  if {$parent_loads < 8} {
-    set best $parent
   }
   $pin connect $best
   set box [$pin getBBox]
@@ -97,17 +133,11 @@ foreach {name original} $::tep_sram_clocks {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $name/A_CLK] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 5.0}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clk
-  set loads 0
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
+  if {[dict exists $leaves [$best getName]]} {
+    dict set leaves [$best getName] [tep_load_count $best]
   }
-  if {$loads >= 8} {
-    set leaves [lsearch -all -inline -not -exact $leaves $best]
-  }
-  puts [format "cts_finish: %s/A_CLK on %s, %.0f um from its driver" $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  puts [format "cts_finish: %s/A_CLK on %s (%s), %.0f um from that leaf's driver" $name [$best getName] \
+    $what [expr {double($distance) / $dbu}]]
 }
 
 # The clock gates are sg13g2_slgcp_1, too weak for a long gated net: one placed

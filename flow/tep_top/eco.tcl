@@ -325,13 +325,37 @@ foreach {iterm name} [sram_inputs] {
   add_hold_delays $pin $iterm $name $start 3
 }
 # Register inputs within 0.05 ns of missing hold at the fast corner get the
-# same treatment. They are mostly the sample inputs, whose port budget moves
-# with the tree's mean arrival, and which the flat timing of both levels reads
-# up to 0.03 ns worse than sign-off.
-set hold_margin 0.1
+# same treatment, to 0.1 ns.
+# A register whose worst hold path starts at an input port timed on clk gets
+# 0.2 ns, and is treated below that. Those ports' budgets count from the mean
+# clock arrival, which the sign-off command takes over the top's registers and
+# the flat timing of both levels over the lanes' registers too, which arrive
+# earlier: at the fast corner the flat timing's reference came 0.089 ns before
+# the top's (top run 14), and with 0.1 ns here, for the inputs within 0.05 ns,
+# the south sample inputs read +0.008 ns in sign-off and down to -0.081 ns in
+# the flat timing. With 0.2 ns on the same database, the flat timing's hold at
+# the fast corner was +0.020 to +0.024 ns (top runs 15, 16 and 18,
+# runs/top_15_flat_hold_and_sram_read.rst).
+set port_hold_margin 0.2
+proc main_clock_port_register {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  if {$path eq ""} {
+    return 0
+  }
+  set start [get_property $path startpoint]
+  set clock [get_property $path startpoint_clock]
+  return [expr {[$start is_top_level_port] && $clock ne "" && [get_property $clock name] eq "clk"}]
+}
 foreach pin [all_registers -data_pins] {
   set start [get_property $pin slack_min]
-  if {$start eq "INF" || $start >= 0.05} {
+  if {$start eq "INF" || $start >= $port_hold_margin} {
+    continue
+  }
+  if {[main_clock_port_register $pin]} {
+    set hold_margin $port_hold_margin
+  } elseif {$start < 0.05} {
+    set hold_margin 0.1
+  } else {
     continue
   }
   add_hold_delays $pin [sta::sta_to_db_pin $pin] [get_full_name $pin] $start 0

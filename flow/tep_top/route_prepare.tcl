@@ -1,8 +1,13 @@
 # Before global routing: the main clock's trunk rule, then antenna diodes at the
-# lanes' edges. The lane's abstract carries no antenna figures, so the router
-# cannot see the gate area behind a lane input, nor the diffusion behind a lane
-# output. A diode sits beside every lane input, outside the lane, and beside
-# every gate that a lane output drives.
+# lanes' inputs. The lane's abstract carries no antenna figures, so the router
+# cannot see the gate area behind a lane input, and a diode sits beside every
+# lane input, outside the lane. Nor can it see the diffusion behind a lane
+# output, but there it errs on the safe side: it judges the gates that a lane
+# output drives at the top as if their net had no diffusion, and its antenna
+# repair gives them diodes where their ratio needs one. On top run 14's routed
+# layout, with the diode that this step then put beside each of those 335 gates
+# taken off, OpenROAD's antenna check found 22 of the 335 nets over the kit's
+# ratios and 63 over 70% of them.
 
 source $::env(TEP_ROOT)/flow/common/clock_trunks.tcl
 
@@ -48,17 +53,10 @@ foreach lane [$block getInsts] {
         set y [expr {[$outline yMin] - 2 * $dbu - $row_height}]
       }
       tep_add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $lane} {
-          lassign [[$load getInst] getLocation] load_x load_y
-          tep_add_diode $net $load_x $load_y
-        }
-      }
     }
   }
 }
-puts "route_prepare: $::tep_diodes antenna diodes at the lanes' pins"
+puts "route_prepare: $::tep_diodes antenna diodes at the lanes' inputs"
 
 # The cells that trunk_pins.tcl moves hold their place while the legalizer
 # makes room, and two of them can come to overlap (top run 12): a last
