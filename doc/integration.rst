@@ -8,8 +8,8 @@ and registers are specified in the Kostanay-TEP interface document, and the
 derivations of the sizes and budgets below are in the Kostanay-TEP specification.
 
 The planned figures come from the Kostanay-TEP specification. Measured figures
-name the run that gave them. They come from the latest build (e7465b3,
-``runs/top_14_views_and_scan_enable.rst``) where they say so, and otherwise
+name the run that gave them. They come from the latest build (03a4e76, top
+run 20, ``runs/top_19_lane_output_diodes_and_sram_clock.rst``) where they say so, and otherwise
 from the signed-off layouts of lane run 12 and release 1.0.1's top (``runs/``). ``make signoff``
 followed by ``make handoff TOP_LANE_STAGE=final`` rebuilds either release from
 a clean checkout of its commit (d25c37a for release 1.0.1). The final outline
@@ -21,10 +21,12 @@ The latest build keeps release 1.0.1's RTL, outline and pins, and release
 sg13g2_buf_8, fewer hold cells, ``runs/release_1_1.rst``). Against release
 1.1's first builds its top was built again on lane views written at their
 corner's wire RC with the 5% derate in their check arcs, and ``scan_en`` is
-timed in the shift mode. The sign-off command signs it off at both levels. The
-project's flat timing of both levels reads hold at -0.081 ns at the fast corner
-on the south sample inputs, where the top's own sign-off reads +0.0075 ns
-(section Port timing), so the design is not signed off by the project's checks.
+timed in the shift mode. Its top was then built again from its clock tree with
+fewer antenna diodes at the lanes' outputs, the derandomizer SRAMs' clocks one
+buffer stage before the register leaves, and 0.2 ns of hold margin at the clk
+input ports in its ECO. The sign-off command signs it off at both levels, and
+every one of the project's own checks passes on it, the flat timing of both
+levels among them.
 
 Outline and pins
 ----------------
@@ -115,7 +117,7 @@ and 1.0% in each lane. For the chip grid's planning, the drop of the chip's own
 grid up to the block's TopMetal1 pins comes on top of these 2% and is not
 budgeted here. With the workload's activity the sign-off command read 0.042% on
 VDD and 0.048% on VSS in the lane and 0.065% and 0.052% in the top (latest
-build), so 0.107% on VDD and 0.100% on VSS added up (scripts/check_ir_sum.py).
+build), so 0.107% on VDD and 0.099% on VSS added up (scripts/check_ir_sum.py).
 
 Clocks
 ------
@@ -133,15 +135,18 @@ interface against the block's clock pin edge plus that arrival. The arrival is
 reported by the flow for every routed run, and every port register of an interface
 is held within 300 ps of it (500 ps where a macro is on the path). On the final
 layout of the latest build, the sign-off command measured
-the mean arrival of ``clk`` at its port registers as 2.995 ns at the slow
-corner and 1.272 ns at the fast corner, and that of ``hclk`` as 0.795 ns and
-0.341 ns, with a port skew of 0.337 ns on ``clk``. The flat timing of both
-levels on that layout gives an insertion delay of at most 3.433 ns and a skew
-of 0.583 ns over every ``clk`` register of both levels at the slow corner. The
+the mean arrival of ``clk`` at its port registers as 2.991 ns at the slow
+corner and 1.269 ns at the fast corner, and that of ``hclk`` as 0.794 ns and
+0.341 ns, with a port skew of 0.127 ns on ``clk``. The flat timing of both
+levels on that layout gives an insertion delay of at most 3.351 ns and a skew
+of 0.494 ns over every ``clk`` register of both levels at the slow corner. The
 port budgets here are counted from the mean over the top's own registers, as
 the sign-off command counts it. The flat timing takes the mean over the lanes'
-registers too, which arrive earlier, and with that reference it reads hold at
--0.081 ns at the fast corner on the south sample inputs. The table gives the planning figure for each
+registers too, which arrive earlier: at the fast corner its reference came
+0.089 ns before the top's in top run 14. The block's ECO repairs the inputs
+timed on ``clk`` to 0.2 ns of hold in its own estimate, and with that
+reference the flat timing reads hold at +0.024 ns at the fast corner on the
+south sample inputs (latest build). The table gives the planning figure for each
 interface; the measured mean is one figure for each clock.
 
 .. list-table::
@@ -154,27 +159,27 @@ interface; the measured mean is one figure for each clock.
    * - south samples
      - T0, by the south pins
      - ``clk``
-     - 2.995 ns slow, 1.272 ns fast in the latest build (planned at most 4.5 ns)
+     - 2.991 ns slow, 1.269 ns fast in the latest build (planned at most 4.5 ns)
    * - north primitives
      - frame register
      - ``clk``
-     - 2.995 ns slow, 1.272 ns fast in the latest build (planned at most 4.5 ns)
+     - 2.991 ns slow, 1.269 ns fast in the latest build (planned at most 4.5 ns)
    * - east trigger and readout
      - accept register, readout output registers
      - ``clk``
-     - 2.995 ns slow, 1.272 ns fast in the latest build (planned at most 4.5 ns)
+     - 2.991 ns slow, 1.269 ns fast in the latest build (planned at most 4.5 ns)
    * - pass-through, west
      - first stage
      - ``clk``
-     - 2.995 ns slow, 1.272 ns fast in the latest build (planned at most 4.5 ns)
+     - 2.991 ns slow, 1.269 ns fast in the latest build (planned at most 4.5 ns)
    * - pass-through, east
      - second stage
      - ``clk``
-     - 2.995 ns slow, 1.272 ns fast in the latest build (planned at most 4.5 ns)
+     - 2.991 ns slow, 1.269 ns fast in the latest build (planned at most 4.5 ns)
    * - AHB-Lite
      - AHB slave
      - ``hclk``
-     - 0.795 ns slow, 0.341 ns fast in the latest build
+     - 0.794 ns slow, 0.341 ns fast in the latest build
 
 Port timing
 -----------
@@ -272,10 +277,10 @@ Scan
 The block is full scan with eleven chains. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens every
 clock gate. It reaches the farthest scan enables through a long buffer chain,
-so the tester must change it between 1.2 ns and 22.8 ns after a rising ``clk``
+so the tester must change it between 1.2 ns and 22.6 ns after a rising ``clk``
 edge at the pin of a 50 ns cycle. That window is the flat timing of both levels
 in the shift mode, at the slow corner, which binds (from 0.7 ns and until
-10.8 ns before the next edge at the fast corner); it includes the 0.22 ns setup
+10.9 ns before the next edge at the fast corner), on the latest build; it includes the 0.22 ns setup
 and 0.05 ns hold uncertainty. The chain lengths below are those of the final netlists of lane run
 12 and top run 12 (release 1.0.1 keeps them), where the project's scan shift simulation
 (``scripts/check_scan_shift.py``) shifted a pattern through every chain with no
@@ -338,12 +343,12 @@ Clock arrival at ``clk`` and ``hclk``
   The port budgets count from the mean clock arrival at each interface's port
   registers (section Clocks). The chip's tree must therefore clock its own
   registers on the far side of every interface at the block's pin arrival plus
-  that mean arrival, 2.995 ns at the slow corner and 1.272 ns at the fast corner
-  for ``clk`` and 0.795 ns and 0.341 ns for ``hclk`` (latest build), within the
+  that mean arrival, 2.991 ns at the slow corner and 1.269 ns at the fast corner
+  for ``clk`` and 0.794 ns and 0.341 ns for ``hclk`` (latest build), within the
   chip's own share of the skew. Earlier or later arrivals come straight out of the
   interface's budget, on setup at one side and hold at the other. Inside the
-  block, ``clk`` reaches every register within 3.433 ns of the pin at the slow
-  corner, with a skew of 0.583 ns over both levels (latest build).
+  block, ``clk`` reaches every register within 3.351 ns of the pin at the slow
+  corner, with a skew of 0.494 ns over both levels (latest build).
 
 Hand-off views
 --------------

@@ -534,13 +534,17 @@ and 0.56 mW of the workload's 26.57 mW. Release 1.1 gives the leaves
 sg13g2_buf_8 and keeps sg13g2_buf_16 on the root, the inner stages and the
 delay cells, which balance the gated page clocks and the SRAMs against the
 register tree and so serve the skew budget. It leaves the dummy loads out, and
-the port skew (0.179 ns in the lane and 0.337 ns in the top, against 0.5 ns)
-and the skew across both levels (0.583 ns) stay within their budgets without
+the port skew (0.179 ns in the lane and 0.127 ns in the top, against 0.5 ns)
+and the skew across both levels (0.494 ns) stay within their budgets without
 them. In release 1.1 the lane's tree buffers take 5.06 mW and its 41 delay cells
 1.02 mW of 23.53 mW, and the top's 621 tree buffers 7.55 mW and 23 delay cells
-0.61 mW. In the latest build (e7465b3) the worst clock-tree pin slew at the slow
-corner is 0.171 ns in the lane and 0.241 ns in the top, and the insertion delay
-through the hierarchy 3.433 ns. Its top's ECO puts one more sg13g2_buf_16 in
+0.61 mW. In the latest build (03a4e76) the worst clock-tree pin slew at the slow
+corner is 0.171 ns in the lane and 0.237 ns in the top, and the insertion delay
+through the hierarchy 3.351 ns. Each derandomizer SRAM's clock pin joins, through
+a buffer beside it, the net above the nearest register leaf whose net has room
+under the fanout limit of 8, one buffer stage before the register leaves,
+because the SRAM's read data goes straight to registers on a gated clock that
+comes about 0.9 ns before the SRAM's at the slow corner. Its top's ECO puts one more sg13g2_buf_16 in
 front of each lane's clock buffer, because the extracted lane taps came in
 faster than the tree stage had estimated them and left the lanes' registers
 0.69 ns ahead of the top's latest clock pin.
@@ -704,7 +708,7 @@ grid, so the two drops add, and we share the limit out as 1.0% in the lane and
 1.0% in the top (12 mV each at 1.20 V).
 
 The sign-off command's workload power, on the bench's workload run at the
-typical corner, is 23.53 mW a lane and 121.94 mW for the top with its four lanes
+typical corner, is 23.53 mW a lane and 121.97 mW for the top with its four lanes
 in the latest build, within its targets of 24.0 and 126.0 mW; release 1.0.1 had
 26.57 and 138.98 mW. The top's own instances take 27.38 mW (32.71 mW in release
 1.0.1), and the clock tree's buffers and delay cells 6.08 mW of a lane's and
@@ -1017,9 +1021,9 @@ The tables above are release 1.0.1's. Release 1.1 sets four targets on top of
 everything that release 1.0.1 meets: at most 24.0 mW of workload power a lane
 and 126.0 mW for the top with its four lanes, at most 19,300 placed cells a
 lane and 14,500 in the top's own logic. They stand as goals in the sign-off
-configurations, and the latest build (e7465b3) meets them with 23.53 mW and
-19,062 cells a lane, and 121.94 mW and 14,491 cells at the top: 90,739 placed
-standard cells in all (``runs/top_14_views_and_scan_enable.rst``; df400ad had
+configurations, and the latest build (03a4e76) meets them with 23.53 mW and
+19,062 cells a lane, and 121.97 mW and 14,331 cells at the top: 90,579 placed
+standard cells in all (``runs/top_19_lane_output_diodes_and_sram_clock.rst``; df400ad had
 121.50 mW and 14,177 cells at the top, ``runs/release_1_1.rst``). Its flow recovers:
 
 - Tie cells: each tie cell takes the loads of the other tie cells of its kind
@@ -1034,6 +1038,12 @@ standard cells in all (``runs/top_14_views_and_scan_enable.rst``; df400ad had
   the raw ring's read address missed hold at its macro by 0.034 ns after a
   repair with 0.05 ns. Each SRAM input with delay cells gets a buffer beside
   the pin after them. The lane's hold cells fall from 656 to 214.
+- Antenna diodes at the top: one beside every lane input, since the router
+  cannot see the gate behind it, but none of its own beside the gates that a
+  lane output drives, which the router's antenna repair judges as if their net
+  had no diffusion. The latest build's top holds 408 diodes at the lanes'
+  inputs, 550 from the router's repair and 81 on shared tie nets, 1,039 in all
+  (1,253 in top run 14, with 800 at the lanes' pins).
 - Clock tree: see the section Clock tree.
 
 .. list-table:: Release 1.1 cells by origin (``make cell-counts``)

@@ -569,3 +569,23 @@ instance counts include the four lanes, the two SRAMs and the antenna diodes.
      - +0.040 top
      - not read
      - 0
+   * - `top 19 <top_19_lane_output_diodes_and_sram_clock.rst>`__
+     - top 14's placement; no diode beside the gates that lane outputs drive, both derandomizer SRAMs on the net above their leaves (nine loads), ECO with 0.2 ns of hold margin behind clk input ports; from the clock tree on
+     - sign-off FAIL on electrical (fanout 9 on the clock net that took both SRAMs, at most 8); everything else passes, flat hold +0.024 ns at fast
+     - top 14,249 placed
+     - not counted
+     - +0.127 top
+     - 0
+     - +0.069 top
+     - 0
+     - 0
+   * - `top 20 <top_19_lane_output_diodes_and_sram_clock.rst>`__
+     - as top 19, each SRAM above the nearest register leaf whose net has room under 8, leaves into clock gates left out (03a4e76)
+     - sign-off, PASS (``--record``); every own check passes, flat timing at every corner and mode (hold +0.024 ns at fast, skew 0.494 ns); the latest build
+     - top 14,331 placed
+     - not counted
+     - +0.150 top
+     - 0
+     - +0.073 top
+     - 0
+     - 0

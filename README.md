@@ -11,20 +11,18 @@ block is built in two levels on IHP SG13G2, closed on a derived end-of-life
 library: four hardened lanes (`tep_lane`) and the top (`tep_top`), with ten
 SRAMs.
 
-![The routed top of the latest build, of e7465b3 (make top-picture TOP_LANE_STAGE=final): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
+![The routed top of the latest build, of 03a4e76 (make top-picture TOP_LANE_STAGE=final): four lanes 2x2 round the spine, the logic region and derandomizer SRAMs to the east](runs/top_routed.png)
 
-**Status:** the latest build, of commit e7465b3 in an empty build folder,
-is signed off by the sign-off command: SIGNOFF PASS at both levels, with the
-four power and cell goals of release 1.1 met (section Latest build). One of the
-project's own checks fails on it: the flat timing of both levels reads hold
-at -0.081 ns at the fast corner on the south sample inputs, where the top's
-sign-off reads +0.0075 ns (`signoff/pending`); four ECO runs
-aimed at it gave no layout that the sign-off command passes (section What is open). Every other own check passes,
-the clock-trunk check among them with every net into a clock gate now judged
-as a trunk. Release 1.1 (power and cell recovery) is not complete, and release
-1.0.1 (commit d25c37a), whose own checks all pass, stays buildable from its
-commit. The table below gives release 1.0.1's measured figures and the run each
-comes from.
+**Status:** the latest build, of commit 03a4e76 (the lane and the top's
+placement as built for e7465b3 in an empty build folder, the top again from its
+clock tree on), is signed off by the sign-off command: SIGNOFF PASS at both
+levels, with the four power and cell goals of release 1.1 met (section Latest
+build). Every one of the project's own checks passes on it, the flat timing of
+both levels among them (hold +0.024 ns at the fast corner) and the clock-trunk
+check with every net into a clock gate judged as a trunk. Release 1.1 (power
+and cell recovery) is not complete, and release 1.0.1 (commit d25c37a), whose
+own checks all pass, stays buildable from its commit. The table below gives
+release 1.0.1's measured figures and the run each comes from.
 
 Release 1.0 (bbb49ce) repeated on this machine at the paths it was built at, but
 a clean rebuild on a second machine of the same kind failed the top's record
@@ -76,8 +74,9 @@ uncertainty.
 
 ## Latest build
 
-The latest build mends four faults in the checks, views and constraints behind
-the sign-off (`runs/top_14_views_and_scan_enable.rst`):
+The latest build carries the four mends of the checks, views and constraints
+behind the sign-off that top run 14 (e7465b3) brought in
+(`runs/top_14_views_and_scan_enable.rst`):
 
 - The clock-trunk check takes a net as a trunk when every load is a buffer,
   inverter, clock gate or antenna diode, as the flow's walk does, so the nets
@@ -94,32 +93,63 @@ the sign-off (`runs/top_14_views_and_scan_enable.rst`):
 - `make handoff` writes the lane's two modes out flat and reads them back from
   the hand-off folder.
 
-Two ECO steps were added on the way: every signal wire is taken up before the
-antenna repair on the global routes, and an sg13g2_buf_16 stage goes in front
-of each lane's clock buffer where the extracted layout leaves the lanes' clock
-more than 0.53 ns ahead of the top's latest clock pin. The ECO also moves the
-cell of a pin beside which a trunk leaves its layers; it was not needed on this
-layout. The take-up that it replaces, which the ECO ran from df400ad on, is kept
-out of the build in `flow/tep_top/earlier/`.
+Two ECO steps came with them: every signal wire is taken up before the antenna
+repair on the global routes, and an sg13g2_buf_16 stage goes in front of each
+lane's clock buffer where the extracted layout leaves the lanes' clock more than
+0.53 ns ahead of the top's latest clock pin. The ECO also moves the cell of a
+pin beside which a trunk leaves its layers; it was not needed on this layout.
+The take-up that it replaces, which the ECO ran from df400ad on, is kept out of
+the build in `flow/tep_top/earlier/`.
 
-| figure | release 1.1 (df400ad) | latest build (e7465b3) | target |
-|---|---|---|---|
-| lane workload power, placed cells | 23.53 mW, 19,062 | the same | 24.0 mW, 19,300 |
-| top workload power with its four lanes | 121.50 mW | 121.94 mW | 126.0 mW |
-| top placed standard cells, own logic | 14,177 | 14,491 | 14,500 |
-| all placed standard cells | 90,425 | 90,739 | |
-| top setup, hold at sign-off | +0.216, +0.085 ns | +0.010, +0.008 ns | met |
-| flat timing: setup at slow, hold at fast | +0.176, +0.024 ns | +0.010, -0.081 ns | met |
-| flat clock insertion, skew at slow | 3.140, 0.595 ns | 3.433, 0.583 ns | 5.1, 0.6 ns |
-| trunk nets off the rule, lane and top | 0 of 195, 1 of 236 | 0 of 207, 0 of 275 | none |
-| worst clock-tree pin slew at slow, lane and top | 0.171, 0.235 ns | 0.171, 0.241 ns | 0.4 ns |
+The top's flow of 03a4e76 then closes the flat hold at the south sample inputs,
+which top run 14 left at -0.081 ns, within the goal of 14,500 placed cells
+(top runs 19 and 20, `runs/top_19_lane_output_diodes_and_sram_clock.rst`):
 
-How it was built: `make TOP_LANE_STAGE=final lane-final top-eco` in an empty
-build folder (`LANE_CORES=6 TOP_CORES=8`), then `make lane-signoff`,
-`signoff run signoff/tep_top.toml -j 10 --record`, each own check by its own
-target, and `make handoff TOP_LANE_STAGE=final`. `signoff run --release` at
-both levels, each with its own `--out`, then gave SIGNOFF PASS (30 and 31
-checks). `make signoff` as one command was not run on this build.
+- A diode stands beside every lane input, and no longer beside every gate that
+  a lane output drives; the router's antenna repair judges those nets as if
+  they had no diffusion and gives them diodes where their ratio needs one
+  (`flow/tep_top/route_prepare.tcl`). 392 fewer diodes at the lanes, 178 more
+  from the router.
+- Each derandomizer SRAM's clock joins the net above the nearest register leaf
+  whose net has room under the fanout limit of 8, one buffer stage before the
+  leaves (`flow/tep_top/cts_finish.tcl`), so that both SRAMs' read paths have
+  their early clock: +0.150 ns of setup at sign-off on the worse one, where
+  u_derand_ram_1's had +0.010 ns on a leaf.
+- The ECO gives registers behind the clk input ports 0.2 ns of hold margin in
+  its estimate (`flow/tep_top/eco.tcl`), because the flat timing counts their
+  port budget from a mean arrival over the lanes' registers too, 0.089 ns
+  earlier at the fast corner. Top runs 15 to 18 had tried that margin on top run
+  14's database and run 18 went 90 cells over the goal; its ECO, which also
+  gave the SRAM read registers later clocks, is kept in commit 5ece633.
+
+| figure | release 1.1 (df400ad) | top run 14 (e7465b3) | latest build (03a4e76) | target |
+|---|---|---|---|---|
+| lane workload power, placed cells | 23.53 mW, 19,062 | the same | the same | 24.0 mW, 19,300 |
+| top workload power with its four lanes | 121.50 mW | 121.94 mW | 121.97 mW | 126.0 mW |
+| top placed standard cells, own logic | 14,177 | 14,491 | 14,331 | 14,500 |
+| all placed standard cells | 90,425 | 90,739 | 90,579 | |
+| top setup, hold at sign-off | +0.216, +0.085 ns | +0.010, +0.008 ns | +0.150, +0.073 ns | met |
+| flat timing: setup at slow, hold at fast | +0.176, +0.024 ns | +0.010, -0.081 ns | +0.150, +0.024 ns | met |
+| flat clock insertion, skew at slow | 3.140, 0.595 ns | 3.433, 0.583 ns | 3.351, 0.494 ns | 5.1, 0.6 ns |
+| top port skew on clk at slow | | 0.337 ns | 0.127 ns | 0.5 ns |
+| trunk nets off the rule, lane and top | 0 of 195, 1 of 236 | 0 of 207, 0 of 275 | 0 of 207, 0 of 275 | none |
+| worst clock-tree pin slew at slow, lane and top | 0.171, 0.235 ns | 0.171, 0.241 ns | 0.171, 0.237 ns | 0.4 ns |
+
+How it was built: the lane, the lane's views and the top up to its placement
+are top run 14's, built for e7465b3 in an empty build folder with
+`make TOP_LANE_STAGE=final lane-final top-eco` (`LANE_CORES=6 TOP_CORES=8`);
+their flows did not change, so their stamps stand. `make top-eco
+TOP_LANE_STAGE=final TOP_CORES=8` then built the top again from its clock tree,
+and `signoff run signoff/tep_top.toml -j 8 --record` wrote its figures to
+`runs/signoff.csv`. Each own check then ran by its own target, and
+`make signoff` as one command ran every step on that build folder: the steps
+that were built stood on their stamps, the lane's sign-off ran again (its stamp
+holds `signoff/pending`, which changed), and all 10 steps
+passed (lane 30 checks, top 31 with the record matching). `signoff run
+--release` at both levels, each with its own `--out`, gave SIGNOFF PASS (30 and
+31 checks), and `make handoff TOP_LANE_STAGE=final` wrote both levels' views
+with their clock-trunk reports (0 of 207 and 0 of 275 nets off the rule). A second build of the
+same commit, and a build of it in an empty build folder, were not made.
 
 ## Release 1.1
 
@@ -284,28 +314,24 @@ README, `doc/` and `runs/`.
 
 ## What is open
 
-Both levels of the latest build are signed off by the sign-off command, and one
-of the project's own checks fails on it. `signoff/pending` lists two items of
-the project's own, which no check of the command judges. What stays short of
-the plan or was not run:
+Both levels of the latest build are signed off by the sign-off command, and
+every one of the project's own checks passes on it. `signoff/pending` lists one
+item of the project's own, which no check of the command judges. What stays
+short of the plan or was not run:
 
-- Flat hold: the flat timing of both levels reads -0.081 ns at the fast corner
-  and -0.015 ns at the slow one on the south sample inputs' T0 registers. The
-  flat timing takes the port budget's mean clock arrival over the lanes'
-  registers too, which arrive earlier than the top's, and the top's ECO repairs
-  these inputs against its own estimate. Top runs 15 to 18 repaired them to
-  0.2 ns of that estimate, and the flat hold then passed, but no such layout
-  was signed off: the last (its ECO is kept in commit 5ece633) also gave the
-  SRAM read registers a later clock for setup, and went to 14,590 placed cells
-  in the top's own logic against the goal of 14,500, with one trunk net left
-  with 3.3 um of Metal3 (`runs/top_15_flat_hold_and_sram_read.rst`). The
-  latest build keeps top run 14's ECO and layout.
 - `scan_en` reaches the top's far scan enables through a chain of about 60
   small buffers that placement strung for fanout, 27 ns at the slow corner, so
   the tester must change it early in the shift cycle (integration notes,
-  section Scan). It meets the shift mode's budget with 4.8 ns to spare.
-- The top's setup slack at sign-off is +0.010 ns, on the derandomizer SRAM's
-  read path, and its flat skew 0.583 ns against 0.6 ns.
+  section Scan). It meets the shift mode's budget with 4.6 ns to spare.
+- The top's setup at sign-off is +0.150 ns, on u_derand_ram_0's read path into
+  `u_derandomizer.row_buffer`, and the flat hold +0.024 ns at the fast corner
+  on the south sample inputs, which the ECO repairs to 0.2 ns of its own
+  estimate. The flat timing's port reference comes 0.089 ns before the top's
+  sign-off reference at the fast corner, and in top run 14 the repaired inputs
+  read, flat, within -0.03 to +0.08 ns of the ECO's estimate less those
+  0.089 ns. The margin is therefore empirical: it gave +0.020 to +0.024 ns of
+  flat hold in each of the five layouts on which the flat check ran with it
+  (top runs 15, 16, 18, 19 and 20).
 - Repeatability: the flow's own global-route stage (ORFS `global_route.tcl`)
   still ends its repairs with OpenROAD's incremental global route, whose order
   follows memory addresses. Its results were the same bytes in every build here
@@ -315,8 +341,8 @@ the plan or was not run:
   it. Release 1.0.1 was not built on the second machine.
 - Release 1.1: not complete; see the open items at the end of its section,
   of which the clock-trunk miss is gone in the latest build.
-- Size: 90,739 placed standard cells in all in the latest build (19,062 a lane
-  and 14,491 in the top's own logic) against the planned about 84,500; release
+- Size: 90,579 placed standard cells in all in the latest build (19,062 a lane
+  and 14,331 in the top's own logic) against the planned about 84,500; release
   1.0.1 had 99,415. The specification's section Sizing gives release 1.1's
   (df400ad) by origin.
 - Lane enable: the `lane_enable` run now toggles LANE_EN against live pulses at
@@ -330,9 +356,15 @@ the plan or was not run:
   whose every point lies within 2 um of one of the two pins counts as pin
   access (doc/checks.rst, section Clock trunks). Under the old reading lane
   run 12 had one such net, `delaynet_24_clk` (2.9 um of Metal3).
-- The top's ECO stage takes about 95 minutes at 8 threads (latest build),
-  because each of its antenna rounds routes the whole layout again so that the
-  trunks keep to their guides.
+- The top's ECO stage took about 66 minutes at 8 threads in the latest build,
+  two rounds (70 to 95 minutes for one round in top runs 14 to 18), because
+  each of its antenna rounds routes the whole layout again so that the trunks
+  keep to their guides.
+- The diodes at the lanes' outputs now come from the router's antenna repair,
+  which judges each net on OpenROAD's reading of the kit's ratios with a 30%
+  margin at global route; the lane's abstract still carries no antenna figures.
+  The strict antenna deck and the command's antenna check passed on the latest
+  build's top.
 
 ## RTL freeze
 
