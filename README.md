@@ -155,9 +155,12 @@ same commit, and a build of it in an empty build folder, were not made.
 
 Release 1.1 keeps release 1.0.1's RTL, bench, outlines and locked limits, and
 recovers power and cells that serve no check (`runs/release_1_1.rst`). It is
-not complete: no build of it has passed every one of the project's own checks.
-Its latest build is of df400ad (below); the first, ce4ff7a, was named release
-1.1 while its top failed the strict antenna deck. Its flow:
+not complete: no build named release 1.1 has passed every one of the project's
+own checks. Its last build is of df400ad (below); the first, ce4ff7a, was named
+release 1.1 while its top failed the strict antenna deck. The latest build
+(03a4e76, section Latest build) keeps its flow, meets its goals and passes
+every check, but was not built from an empty build folder and is not named a
+release. Release 1.1's flow:
 
 - Tie cells shared: each tie cell takes the loads of the other tie cells of its
   kind within 50 um, up to the Liberty fanout limit of 8
